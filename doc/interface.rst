@@ -1,0 +1,215 @@
+Capella-SSD interface
+=====================
+
+Capella-SSD takes a segment of up to 256 tokens for one head on a 512-bit
+operand stream and returns one 64-element BF16 result row per token on a
+256-bit result stream. Software sees a small APB register file on its own
+clock. This note gives everything that is visible at the ports and in the
+registers. The arithmetic is in the plan (section "Arithmetic").
+
+Ports
+-----
+
+All stream and APB ports are synchronous to the rising edge of their clock.
+
+=================  =====  =========  =====  ===========================================
+port               dir    width      clock  meaning
+=================  =====  =========  =====  ===========================================
+``clk``            in     1                 core clock, 952 ps
+``rst_n``          in     1                 core reset, active low, asserted
+                                            asynchronously, released through a
+                                            synchronizer
+``op_tvalid``      in     1          clk    operand beat valid
+``op_tready``      out    1          clk    operand beat accepted when both are high
+``op_tdata``       in     512        clk    32 BF16 elements, element e in bits
+                                            [16e+15:16e]
+``op_tuser``       in     17         clk    [15:0] BF16 log-decay of the token (first
+                                            beat of a token), [16] first beat of a
+                                            segment
+``op_tlast``       in     1          clk    last beat of a segment
+``res_tvalid``     out    1          clk    result beat valid
+``res_tready``     in     1          clk    result beat accepted when both are high
+``res_tdata``      out    256        clk    16 BF16 elements, element e in bits
+                                            [16e+15:16e]
+``res_tuser``      out    1          clk    first beat of a segment's results
+``res_tlast``      out    1          clk    last beat of a segment's results
+``apb_clk``        in     1                 APB clock, 10 ns, asynchronous to ``clk``
+``apb_rst_n``      in     1                 APB reset, active low, asserted
+                                            asynchronously, released through a
+                                            synchronizer
+``apb_psel``       in     1          apb    APB select
+``apb_penable``    in     1          apb    APB access phase
+``apb_pwrite``     in     1          apb    write when high
+``apb_paddr``      in     12         apb    byte address
+``apb_pwdata``     in     32         apb    write data
+``apb_prdata``     out    32         apb    read data
+``apb_pready``     out    1          apb    transfer completes
+``apb_pslverr``    out    1          apb    transfer error
+``scan_en``        in     1                 scan shift enable
+``scan_in``        in     20                scan chain inputs
+``scan_out``       out    20                scan chain outputs
+=================  =====  =========  =====  ===========================================
+
+Scan chains 0 to 15 are the tiles' (two per tile, tile t owns chains 2t and
+2t+1), chains 16 to 18 are the top's registers on ``clk`` and chain 19 is the
+top's registers on ``apb_clk``. In functional mode ``scan_en`` is low and the
+scan outputs carry no meaning.
+
+Operand stream
+--------------
+
+A token is six beats, in this order:
+
+====  =====================  ==================
+beat  content                ``op_tuser[15:0]``
+====  =====================  ==================
+0     C elements 0 to 31     log-decay a of the token
+1     C elements 32 to 63    ignored
+2     B elements 0 to 31     ignored
+3     B elements 32 to 63    ignored
+4     X elements 0 to 31     ignored
+5     X elements 32 to 63    ignored
+====  =====================  ==================
+
+A segment starts with a beat that has ``op_tuser[16]`` high and ends with a
+beat that has ``op_tlast`` high. Its length L is the number of complete
+tokens, 1 to 256. Tokens are numbered from 0 in arrival order.
+
+``op_tready`` does not depend on ``op_tvalid`` in the same cycle. The source
+may hold ``op_tvalid`` low between any two beats.
+
+Framing rules:
+
+* After a core reset, and after each beat with ``op_tlast``, the ingress is
+  waiting for a segment start. Beats without ``op_tuser[16]`` are then
+  accepted, counted in DROPPED and discarded. After a core reset this is the
+  normal way to find the next segment. After ``op_tlast`` such a beat also
+  sets STATUS.protocol_error.
+* ``op_tuser[16]`` on a beat inside a segment sets STATUS.protocol_error. The
+  beat is taken as an ordinary beat of the segment.
+* ``op_tlast`` on a beat that is not the sixth of a token sets
+  STATUS.protocol_error. The partial token is discarded, and the segment ends
+  with the complete tokens before it. A segment with no complete token gives
+  no result.
+* Beats past the 256th token are accepted, counted in DROPPED and discarded up
+  to and including the beat with ``op_tlast``, and STATUS.overlength is set.
+  The segment is computed with L = 256.
+* Every beat is accepted while ``op_tready`` is high, including those that
+  are dropped.
+
+``op_tready`` is low:
+
+* from the cycle in which the core reset acts until every tile has left reset,
+* while CONTROL.enable is low and the ingress is waiting for a segment start,
+* after the last beat of a segment until the engine has made its last SRAM
+  read of that segment, so that the next segment's writes never overwrite
+  rows still to be read,
+* for one cycle at a time when the prescale write queue is full (this does
+  not happen with the fixed schedule; it is a guard).
+
+Result stream
+-------------
+
+Row i (0 to L-1) of a segment is sent as four beats. Beat b carries elements
+16b to 16b+15. Rows leave in order 0, 1, ..., L-1, and segments in the order
+they arrived. ``res_tuser[0]`` is high on the first beat of row 0 and
+``res_tlast`` on the last beat of row L-1. ``res_tvalid`` stays high and the
+beat stays unchanged until it is accepted. The sink may hold ``res_tready``
+low for any time. The engine then stops between groups and no row is lost.
+
+Rows are produced in groups of eight (rows 8g to 8g+7). Group g of a segment
+can only be sent after the operand tokens up to row 8g+7 (or L-1) have been
+accepted.
+
+APB registers
+-------------
+
+Transfers take no wait state: ``apb_pready`` is high in the access phase of
+every transfer, except while the APB reset is asserted or during the two
+``apb_clk`` cycles after it is released, when it is low and no transfer
+completes. An address not in the table gives ``apb_pslverr`` high and read
+data 0, and a write to it changes nothing. Writes to read-only fields are
+ignored without an error. ``apb_paddr[1:0]`` are ignored.
+
+=======  ===========  ======  ===========  =====================================
+address  name         access  reset        fields
+=======  ===========  ======  ===========  =====================================
+0x000    ID           RO      0x53534401   block identifier and version
+0x004    CONTROL      RW      0x00000001   [0] enable: new segments are accepted
+0x008    STATUS       W1C/RO  0x00000000   [0] operand_special, [1]
+                                           decay_special, [2] overlength, [3]
+                                           protocol_error (sticky, write 1 to
+                                           clear); [8] core_in_reset (RO, live);
+                                           [9] busy (RO)
+0x00C    SEGMENTS     RO      0            segments whose last result beat was
+                                           accepted, modulo 2^32
+0x010    DROPPED      RO      0            operand beats dropped, modulo 2^32
+0x014    LAST_LENGTH  RO      0            L of the last segment whose last
+                                           operand beat was accepted (0 to 256)
+=======  ===========  ======  ===========  =====================================
+
+Sticky flags:
+
+* operand_special: a C, B or X element of an accepted token was Inf or NaN.
+  That element is taken as zero.
+* decay_special: a log-decay was Inf or NaN. It is taken as zero.
+* overlength and protocol_error: see "Operand stream".
+
+CONTROL.enable crosses to the core as a synchronized level. The core samples
+it only while waiting for a segment start, so a segment in flight always
+completes.
+
+STATUS, SEGMENTS, DROPPED and LAST_LENGTH are APB-side copies of core state.
+The core sends a new snapshot through a request and acknowledge handshake,
+and each snapshot is applied whole. A copy can therefore lag the core by a
+few ``apb_clk`` cycles. Events from the core set the sticky flags when their
+snapshot arrives.
+
+STATUS.core_in_reset is the core reset, synchronized to ``apb_clk``. While it
+is high the APB side keeps its copies unchanged and answers every access.
+
+Collisions and their outcome
+----------------------------
+
+=================================================  ===========================================
+case                                               outcome
+=================================================  ===========================================
+W1C write to STATUS in the same ``apb_clk`` cycle  the new event wins: the flag is set after
+as a snapshot that sets the same flag              the write
+Read of a counter in the cycle a snapshot          the read returns either the old or the
+arrives                                            new snapshot, never a mix
+Write to CONTROL while a segment is in flight      the segment completes; the new value
+                                                   applies from the next segment start
+Prescale write and feeder or C-loader read on one  the read happens in its scheduled
+SRAM macro in one cycle                            cycle; the write waits in a holding
+                                                   register and is done in the macro's
+                                                   next free cycle, before any read of
+                                                   that row
+Core reset while a segment is in flight            the segment is lost; results already
+                                                   sent stay valid; ``res_tvalid`` drops
+                                                   at once, even mid-row; ``op_tready``
+                                                   is low until the tiles are out of
+                                                   reset; then beats are dropped until a
+                                                   segment start
+APB reset while a segment is in flight             the segment completes; CONTROL returns
+                                                   to 1 and the copies to their reset
+                                                   values, then fill again from the
+                                                   next snapshot
+Core reset while APB reads STATUS                  the read completes at once with the
+                                                   last snapshot; core_in_reset reads 1
+                                                   within three ``apb_clk`` cycles
+=================================================  ===========================================
+
+Resets
+------
+
+A reset of one domain alone leaves the other domain running.
+
+* Core reset: every core and tile control register is reset. SRAM contents
+  and datapath registers are not, and are never read before they are
+  written again. ``res_tvalid`` and ``op_tready`` are low in the first cycle
+  after ``rst_n`` falls. The first beat can be accepted a fixed number of
+  cycles after ``rst_n`` rises (the synchronizer and the reset pipeline to
+  the tiles), and the testbench offers one in every cycle from the release.
+* APB reset: every APB register returns to its reset value. No APB transfer
+  completes while ``apb_rst_n`` is low.
