@@ -1,0 +1,329 @@
+Capella-SSD plan
+================
+
+Capella-SSD is the state-space-duality engine of one compute cluster. For one
+head and a segment of L tokens (1 to 256) it computes
+
+.. math::
+
+   y_i = \sum_{j \le i} (C_i \cdot B_j) \, e^{A_i - A_j} \, X_j
+
+where C, B and X are 64-element BF16 rows and A is the running sum of the
+per-token log-decay. It is hardened on ASAP7 as two levels: the tile
+``ssd_tile``, placed eight times, and the top ``capella_ssd``, which holds the
+tiles, twelve ``fakeram7_256x256`` SRAMs and the shared logic. The core clock
+is 1.05 GHz (952 ps) at SS. This note is the specification. The ports, stream
+formats and registers are in the interface note, and the bit-exact reference
+model is ``model/capella_model.py``.
+
+Data flow
+---------
+
+* The operand stream enters on the south edge. Prescale keeps the FP32 decay
+  sum, scales each C row by 2^t and each B row by 2^-t (t is defined below),
+  and writes C', B' and X into the SRAMs, a quarter row (16 elements, 256
+  bits) per word. It also records the largest exponent of every B' and X row
+  in the row exponent store and the sub-block scale of every 16 tokens.
+* The sequencer runs the segment in groups of eight rows. Group g covers rows
+  8g to 8g+7, one per tile (tile t takes row 8g+t), and runs j from 0 to
+  min(8g+7, L-1).
+* For each j, the B feeder broadcasts B'_j to all eight tiles as eight slices
+  of eight elements, one slice a cycle, and the X feeder broadcasts X_j on the
+  same bus ``X_DELAY`` cycles later.
+* Each tile holds its C' row, forms the score C'_i . B'_j in eight score
+  lanes, rounds it to BF16, multiplies it by the X slice in eight output
+  lanes and adds the aligned products into the row's 64 accumulators.
+* At the end of a group each tile converts its 64 accumulators to BF16 into
+  its row output buffer. The drain reads the eight buffers in row order and
+  sends each row as four 256-bit beats.
+
+Arithmetic
+----------
+
+The model defines every bit. The rules are:
+
+Formats
+   BF16 inputs with exponent field 0 (zeros and subnormals) are taken as +0.
+   Inf and NaN inputs are taken as +0 and set a sticky flag (the interface
+   note, STATUS). Every rounding is to nearest, ties to even. A result below
+   the smallest normal number is flushed to +0, and a result above the
+   largest finite number saturates to it (0x7F7F with the sign).
+
+Decay sum
+   A_i is the FP32 sum of the log-decays a_0 .. a_i in token order, starting
+   from 0 at each segment. Each addition rounds to FP32 (flush and saturate
+   as above).
+
+Scale
+   u_i = floor(A_i log2(e) 2^16), from the exact product of A_i and the FP32
+   constant 0x3FB8AA3B, saturated to 26 bits signed (10 integer bits, 16
+   fraction bits). At the first token of each 16-token sub-block k, the
+   sub-block scale is m_k = floor(u / 2^16), 10 bits signed. For every token,
+   t_i = u_i - m_k 2^16.
+
+Exponential
+   2^t is split into an integer power p = floor(t), clamped to [-256, 255],
+   and a fraction f (16 bits). 2^f is taken from the 64-entry table
+   T[k] = round(2^(k/64) 2^16) with T[64] = 2^17:
+   v = T[f >> 10] + (((T[(f >> 10) + 1] - T[f >> 10]) (f mod 1024)) >> 10).
+   C' elements use t_i, B' elements use -t_i (two exp units).
+
+Prescaled element
+   The 8-bit significand of the element times v (17 bits) is exact (25
+   bits). It is rounded to an 8-bit significand, and p is added to the
+   exponent. X is stored as cleaned, without scaling.
+
+Row exponents
+   e_C, e_B and e_X are the largest biased exponent fields in a C', B' or X
+   row (0 for a row of zeros).
+
+Score
+   For row i and column j, each of the 64 products of significands (16 bits)
+   is shifted left by 5 and right by e_C + e_B - e_c(n) - e_b(n) with
+   truncation, signed, and summed exactly in 28 bits. The sum S is rounded to
+   BF16 with its least significant bit at 2^(e_C + e_B - 254 - 19). The sum
+   cannot overflow: 64 products of at most 65025 * 32 stay below 2^27. The
+   score is zero when e_C or e_B is zero. Because every alignment is fixed by
+   e_C and e_B before the first slice, the result does not depend on LANES
+   or on slice order.
+
+Accumulator exponent
+   Each row has one exponent bound E (unbiased). The term of column j is
+   bounded by T_j = (e_s - 127) + (e_X,j - 127) + 2 + (m_k(i) - m_k(j)),
+   where e_s is the score's exponent field. The first term sets E = T_j.
+   Later terms set E = max(E, T_j). A term whose score or X row is zero
+   changes nothing. E is known before the first X slice of column j, since
+   the score is complete by then.
+
+Accumulate
+   When E grows by r, every accumulator of the row is shifted right
+   arithmetically by r (capped at 31) in the same cycle as its next add. The
+   term for element n is the 16-bit product of the score's and X_n's
+   significands, shifted left by 3 and right by (E - T_j) + (e_X,j -
+   e_x(n)) with truncation, and signed. The least significant accumulator
+   bit weighs 2^(E - 19). A term stays below 2^19 and 256 terms with their
+   rescale roundings below 2^27, so 28 bits signed cannot overflow.
+
+   The sub-block factor 2^(m_k(i) - m_k(j)) enters only through E and the
+   shifts, so a positive log-decay, which makes later sub-blocks smaller,
+   is handled the same way with negative differences.
+
+Output
+   Row element n is acc_n 2^(E - 19) rounded to BF16. A row that never had a
+   nonzero term is all zeros.
+
+Causality
+   In the diagonal block (j from 8g to 8g+7), the tile of row i leaves its
+   accumulators and E unchanged for j > i. It compares its ``tile_index``
+   strap with the row offset j - 8g that the broadcast carries. No mask value
+   enters the arithmetic.
+
+Accuracy
+   A model test compares the model with double precision. For decay within
+   the range below, every result lies within 2^-7 of the largest magnitude
+   in its row of the double-precision result computed from the same
+   prescaled, BF16-rounded rows and scores; the remaining error comes from
+   BF16 rounding of C', B' and the score. Results keep this accuracy while,
+   in every 16-token sub-block, the decay sum changes by less than 60 (so
+   that 2^t stays within 2^±87 and prescaled values of operands between
+   2^-40 and 2^40 stay normal). Outside it, prescaled values saturate or
+   flush exactly as the model does.
+
+Structure
+---------
+
+``LANES`` (planned 8, 4 allowed) and every schedule constant live in
+``capella_pkg``. A hardened block is instantiated without parameters.
+
+=====  ====================  =======================================================
+level  unit                  job
+=====  ====================  =======================================================
+top    op_ingress            operand stream slave, skid buffer, beat and token
+                             counting, framing and protocol errors
+top    prescale              FP32 decay sum, sub-block scale, two exp units, the
+                             32-element scaler with RNE, row exponents
+top    sram_writer           write staging and holding registers around scheduled
+                             reads
+top    seq_control           segment and group scheduler, group start rules, the
+                             fixed feeder schedule
+top    bx_feeder             B and X reads, pair registers, root stage
+top    c_loader              C reads and the C load bus into the tiles' shadow rows
+top    bcast_leaf            replicated leaf registers for BX, C, drain and row
+                             control, one per tile pair
+top    drain                 reads the tile output buffers in row order, result
+                             stream master
+top    row_exponent_store    e_B and e_X of every row, and the 16 sub-block scales
+top    apb_regs              APB slave and registers on ``apb_clk``, crossings
+top    ssd_sram, clock_gate, wrappers for the SRAM macro, the ICG cell, the
+       sync_bit, reset_sync  synchronizer and the reset synchronizer
+tile   tile_control          slot, row and group sequencing from the broadcast
+tile   c_row                 active and shadow C rows, e_C
+tile   score_lane,           score multipliers, alignment, adder tree, slice
+       score_reduce          accumulation, BF16 rounding
+tile   out_lane, row_accum   output multipliers, alignment to E, 64 accumulators
+                             with the one-cycle rescale-and-add
+tile   row_output            BF16 conversion and the row output buffer
+=====  ====================  =======================================================
+
+SRAM map
+--------
+
+Twelve ``fakeram7_256x256`` macros, 256 words of 256 bits, one quarter row
+(16 elements) per word, element e of the quarter in bits [16e+15:16e].
+
+* B macro q (q = 0 to 3) holds quarter q of B'_j at address j. X likewise.
+* C is held by side. The west pair holds the rows of tiles 0 to 3 (i mod 8
+  < 4), the east pair those of tiles 4 to 7. In each pair, macro 0 holds
+  quarters 0 and 1 and macro 1 holds quarters 2 and 3, at address
+  2 (4 (i >> 3) + (i mod 4)) + (quarter mod 2).
+
+Schedule
+--------
+
+Broadcast
+   A B row is sent in ``SLICES`` slots, one a cycle. Slot k carries the
+   slice (k mod 4) (``SLICES`` / 4) + floor(k / 4), which lies in quarter
+   k mod 4 (at LANES = 8 the slices 0, 2, 4, 6, 1, 3, 5, 7). Every slot has its own
+   SRAM read, so a B or X macro is read at most once every four cycles. The
+   rows of a group follow one another with no gap, and so do the groups of a
+   segment while the start rule below allows. The X slice of column j and
+   slot k is read exactly ``X_DELAY`` cycles after the B slice of the same
+   column and slot.
+
+SRAM read path
+   Counting the SRAM read as edge R (the edge that latches the address): pair
+   register R+1, root register R+2, leaf register R+3, tile input register
+   R+4. B and X take the same path.
+
+Conversion
+   The top sends ``cv_start`` to the tiles ``CONVERT_DELAY`` cycles (at the
+   tile input) after X slot 0 of the group's last column, when the tiles'
+   output buffers are free, or at the first later cycle at which they are.
+   The tile then converts its accumulators, slot by slot, into its output
+   buffer. The buffer may be read ``DRAIN_READY_DELAY`` cycles after
+   ``cv_start``.
+
+Group start rule
+   Group g+1 starts (its first B read) only when all of these hold:
+
+   * the tokens up to row min(8g+15, L-1) have been written to the SRAMs,
+   * the tiles' shadow C rows hold the rows of group g+1,
+   * the row output buffers are free now, or ``cv_start`` of group g has
+     been sent. A buffer that is free stays free until the next conversion,
+     so the conversion of group g then happens at its fixed cycle, before
+     group g+1 writes any accumulator.
+
+   This rule counts across segments: group 0 of a segment follows the last
+   group of the previous one. The conversion is never held back by a group
+   that follows, and the last group of a segment is converted like any
+   other, so a source that waits for the results before sending more is
+   served.
+
+Drain
+   The drain reads the eight output buffers in row order, 128 bits a cycle
+   through the leaves, and sends rows below L as four 256-bit beats. A
+   buffer is free again once its row has been read. Rows at or beyond L load
+   a zero C row and are never drained.
+
+C load
+   During group g the C loader fills each tile's shadow row with the row of
+   group g+1 (or of group 0 of the next segment). Each side's C bus is 128
+   bits, so its four tiles load in 32 cycles, inside the shortest group (64
+   cycles). The shadow row becomes active at the first slot of the group.
+
+Segment boundary
+   The next segment's SRAM writes start only after the last group's last
+   SRAM reads. The ingress holds ``op_tready`` low from the beat after
+   ``op_tlast`` until then.
+
+Throughput
+   Group g takes 8 min(8g+8, L) cycles, so a 256-token segment takes 33,792
+   cycles of broadcast plus the first eight tokens' load and the pipeline.
+   The goal is at most 34,500 cycles from one segment's first accepted beat
+   to the next segment's, with the source and sink never stalling.
+
+Tile interface
+--------------
+
+All tile inputs are captured in the tile's input registers and all outputs
+come from registers. Every top register that drives tile pins is a leaf copy
+that reaches one tile pair.
+
+==================  ====  =====  =========================================================
+pin                 dir   width  meaning
+==================  ====  =====  =========================================================
+``clk``             in    1      core clock
+``rst_n``           in    1      synchronous reset, active low, from the top's reset tree
+``tile_index``      in    3      strap: the tile's position t
+``scan_en``         in    1      scan shift enable
+``scan_in``         in    2      scan chain inputs
+``scan_out``        out   2      scan chain outputs
+``bx_valid``        in    1      a B slice is on the bus
+``bx_b``            in    128    B' slice, element l of the slice in bits [16l+15:16l]
+``bx_slice``        in    3      slice index of the B slice
+``bx_row_first``    in    1      first slot of a column
+``bx_group_first``  in    1      the column is j = 0 of a group
+``bx_group_last``   in    1      the column is the group's last
+``bx_diag``         in    1      the column lies in the diagonal block
+``bx_offset``       in    3      j - 8g, valid with bx_diag
+``bx_b_exp``        in    8      e_B of the column
+``bx_x_exp``        in    8      e_X of the column
+``bx_scale``        in    10     m_k of the column's sub-block
+``bx_x_valid``      in    1      an X slice is on the bus
+``bx_x``            in    128    X slice; its slice index and column are those of the
+                                 B slot ``X_DELAY`` cycles earlier
+``cl_valid``        in    1      a C part is on the load bus
+``cl_select``       in    1      the part is for this tile
+``cl_part``         in    3      which 128-bit part (elements 8p to 8p+7)
+``cl_data``         in    128    C' elements
+``cl_scale``        in    10     m_k of the row's sub-block
+``cv_start``        in    1      convert the accumulators into the output buffer
+``dr_read``         in    1      read the output buffer
+``dr_part``         in    3      which 128-bit part (elements 8p to 8p+7)
+``dr_data``         out   128    the part, one cycle after the read is captured
+==================  ====  =====  =========================================================
+
+Control fields (``bx_slice`` to ``bx_scale``) are valid with ``bx_valid`` and
+constant across the slots of a column. The tile delays a column's control by
+``X_DELAY`` to meet its X slices.
+
+Latency
+-------
+
+The last slice of each B column reaches the accumulators (the first
+accumulator write that uses the column's score) at most 12 cycles after the
+tile input register captures it, and at most 16 cycles after its SRAM read.
+
+=====================================  ============  =====================
+stage                                  edge          where
+=====================================  ============  =====================
+SRAM read of the last B slice          R             macro
+pair register                          R+1           SRAM pair pin channel
+root register                          R+2           band centre
+leaf register                          R+3           beside the tile pair
+tile input register                    R+4           tile pin edge
+first accumulator write of the column  R+4+11        tile
+=====================================  ============  =====================
+
+With ``X_DELAY`` = ``SLICES`` + 7 and a three-stage X path (input register,
+product, aligned term, then the write), the last B slot (``SLICES`` - 1) is
+captured 11 cycles before the first accumulator write of its column, at
+either LANES. Every tile sees the same stages. Assertions in the tile hold
+the 12-cycle bound, and a latency testbench observes both bounds in all
+eight tiles.
+
+Clocks, resets and modes
+------------------------
+
+* ``clk``: 952 ps, setup uncertainty 30 ps, hold 8 ps. ``apb_clk``: 10 ns,
+  asynchronous to ``clk``, setup uncertainty 0.3 ns.
+* Modes ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
+  ``scan_en`` is 1 and every clock gate passes.
+* Resets are synchronous inside. ``rst_n`` and ``apb_rst_n`` are each
+  synchronized into their own domain, and the core reset is pipelined to the
+  tiles with the same number of stages to each. Control flops are reset.
+  Datapath registers that are always written before they are read are not.
+* A clock gate's enable includes the synchronous reset, so reset reaches
+  every flop behind it.
+* Crossings use only ``sync_bit`` wrappers and a request and acknowledge
+  handshake with held data.
