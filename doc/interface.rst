@@ -207,8 +207,8 @@ A reset of one domain alone leaves the other domain running.
 
 * Core reset: every core and tile control register is reset. SRAM contents
   and datapath registers are not, and are never read before they are
-  written again. ``res_tvalid`` and ``op_tready`` are low in the first cycle
-  after ``rst_n`` falls. The first beat can be accepted a fixed number of
+  written again. ``res_tvalid`` and ``op_tready`` are low from the first
+  ``clk`` edge after ``rst_n`` falls. The first beat can be accepted a fixed number of
   cycles after ``rst_n`` rises (the synchronizer and the reset pipeline to
   the tiles), and the testbench offers one in every cycle from the release.
 * APB reset: every APB register returns to its reset value. No APB transfer
