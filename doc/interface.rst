@@ -103,9 +103,12 @@ Framing rules:
 * while CONTROL.enable is low and the ingress is waiting for a segment start,
 * after the last beat of a segment until the engine has made its last SRAM
   read of that segment, so that the next segment's writes never overwrite
-  rows still to be read,
-* for one cycle at a time when the prescale write queue is full (this does
-  not happen with the fixed schedule; it is a guard).
+  rows still to be read.
+
+Prescale takes one beat a cycle with no back-pressure. The SRAM write
+holding registers cannot overflow at that rate, because a read occupies a B
+or X macro at most once in four cycles and a C macro at most twice in eight,
+while a macro receives at most one beat in six.
 
 Result stream
 -------------
