@@ -128,9 +128,11 @@ APB registers
 -------------
 
 Transfers take no wait state: ``apb_pready`` is high in the access phase of
-every transfer, except while the APB reset is asserted or during the two
-``apb_clk`` cycles after it is released, when it is low and no transfer
-completes. An address not in the table gives ``apb_pslverr`` high and read
+every transfer, except while the APB reset is asserted and until the second
+rising edge of ``apb_clk`` after it is released, when it is low and no
+transfer completes. The first transfer can complete at the third rising
+edge, and a transfer held in its access phase through the reset completes
+there. An address not in the table gives ``apb_pslverr`` high and read
 data 0, and a write to it changes nothing. Writes to read-only fields are
 ignored without an error. ``apb_paddr[1:0]`` are ignored.
 
@@ -145,10 +147,13 @@ address  name         access  reset        fields
                                            clear); [8] core_in_reset (RO, live);
                                            [9] busy (RO)
 0x00C    SEGMENTS     RO      0            segments whose last result beat was
-                                           accepted, modulo 2^32
-0x010    DROPPED      RO      0            operand beats dropped, modulo 2^32
+                                           accepted since the last core reset,
+                                           modulo 2^32
+0x010    DROPPED      RO      0            operand beats dropped since the last
+                                           core reset, modulo 2^32
 0x014    LAST_LENGTH  RO      0            L of the last segment whose last
-                                           operand beat was accepted (0 to 256)
+                                           operand beat was accepted (0 to 256),
+                                           0 after a core reset
 =======  ===========  ======  ===========  =====================================
 
 Sticky flags:
@@ -164,12 +169,21 @@ completes.
 
 STATUS, SEGMENTS, DROPPED and LAST_LENGTH are APB-side copies of core state.
 The core sends a new snapshot through a request and acknowledge handshake,
-and each snapshot is applied whole. A copy can therefore lag the core by a
-few ``apb_clk`` cycles. Events from the core set the sticky flags when their
-snapshot arrives.
+and each snapshot is applied whole. A copy can lag the core by up to 150 ns
+(15 ``apb_clk`` cycles). Events from the core set the sticky flags when their
+snapshot arrives. STATUS bit 8 is not a copy and shows the core reset from
+the APB reset on.
 
-STATUS.core_in_reset is the core reset, synchronized to ``apb_clk``. While it
-is high the APB side keeps its copies unchanged and answers every access.
+An event that the core records in the last 100 ns before a core reset, or in
+the 100 ns before or during an APB reset, may be lost. Events are never
+reported twice across a core reset.
+
+STATUS.core_in_reset is 1 in every read whose setup phase begins three or
+more ``apb_clk`` cycles after the core reset acts, and it stays 1 until 64
+``clk`` cycles and up to three ``apb_clk`` cycles after the core reset is
+released, so a core reset of one ``clk`` cycle is always seen. While it is
+high the APB side keeps its copies unchanged and answers every access. The
+scheme assumes an ``apb_clk`` period of at most 14 ns.
 
 Collisions and their outcome
 ----------------------------
@@ -200,7 +214,9 @@ APB reset while a segment is in flight             the segment completes; CONTRO
                                                    next snapshot
 Core reset while APB reads STATUS                  the read completes at once with the
                                                    last snapshot; core_in_reset reads 1
-                                                   within three ``apb_clk`` cycles
+                                                   in reads that start three or more
+                                                   ``apb_clk`` cycles after the reset
+                                                   acts
 =================================================  ===========================================
 
 Resets
