@@ -227,9 +227,11 @@ Drain
 
 C load
    During group g the C loader fills each tile's shadow row with the row of
-   group g+1 (or of group 0 of the next segment). Each side's C bus is 128
-   bits, so its four tiles load in 32 cycles, inside the shortest group (64
-   cycles). The shadow row becomes active at the first slot of the group.
+   group g+1, once those rows are written. Group 0 of a segment is loaded
+   after its first eight tokens are written, which is after the previous
+   segment's last reads. Each side's C bus is 128 bits, so its four tiles
+   load in 32 cycles, inside the shortest group (64 cycles). The shadow row
+   becomes active at the first slot of the group.
 
 Segment boundary
    The next segment's SRAM writes start only after the last group's last
@@ -327,3 +329,55 @@ Clocks, resets and modes
   every flop behind it.
 * Crossings use only ``sync_bit`` wrappers and a request and acknowledge
   handshake with held data.
+
+Tile port budgets
+-----------------
+
+Every tile pin is driven by, or drives, a leaf register of the top. The leaf
+sits in the channel beside its tile pair, 100 to 150 um of wire from the
+tile's pin edge. The top drives each tile clock pin early by the tile's
+insertion delay, so leaf and tile registers see nearly the same clock edge.
+We count 30 ps of misalignment between them, the port skew that sign-off
+allows on ASAP7. Budgets count from the mean clock arrival at the registers.
+
+The outside part of a pin's path, for LVT cells and 150 um of M5
+(2.9 kohm, 26 fF):
+
+===================================  =====  =====
+part                                 SS ps  FF ps
+===================================  =====  =====
+leaf register, clock to output       54     29
+repeater driving 150 um of wire      63     32
+the wire itself                      40
+leaf register setup                  16
+leaf register hold                          9
+clock misalignment                   30     30
+===================================  =====  =====
+
+* Inputs take 54 + 63 + 40 + 30 = 187 ps outside, or 197 ps with the 5%
+  late derate. We give them 250 ps, which leaves room for a detour or a
+  second repeater. The tile then has 952 - 30 - 250 = 672 ps from the pin
+  to its input register, which needs a port buffer and a short wire.
+* The shortest outside input path at FF is 29 + 32 - 30 = 31 ps, so a
+  minimum input delay of 0 is on the safe side.
+* Outputs take 63 + 40 + 16 + 30 = 149 ps outside, or 157 ps with derate,
+  and also get 250 ps.
+* For hold, the leaf needs an output to stay 9 + 30 - 32 = 7 ps past the
+  edge, so the minimum output delay is -10 ps.
+* ``rst_n`` comes from the last stage of the reset pipeline, which is a leaf
+  copy, and is budgeted like the broadcast. ``tile_index`` is tied off at
+  the top and never switches. It takes the same budget, which costs nothing
+  because the tile registers it at once.
+
+Every input is driven by a BUFx4 and every output carries 25 fF, the whole
+150 um wire without a repeater.
+
+========================================  =========  ======  ======
+pins                                      direction  max ps  min ps
+========================================  =========  ======  ======
+``bx_*``, ``cl_*``                        in         250     0
+``cv_start``, ``dr_read``, ``dr_part``    in         250     0
+``rst_n``, ``tile_index``                 in         250     0
+``scan_en``, ``scan_in``                  in         250     0
+``dr_data``, ``scan_out``                 out        250     -10
+========================================  =========  ======  ======

@@ -1,0 +1,3 @@
+foreach library $::env(SS_LIBS) {
+  read_liberty $library
+}
