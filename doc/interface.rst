@@ -88,9 +88,10 @@ Framing rules:
 * ``op_tuser[16]`` on a beat inside a segment sets STATUS.protocol_error. The
   beat is taken as an ordinary beat of the segment.
 * ``op_tlast`` on a beat that is not the sixth of a token sets
-  STATUS.protocol_error. The partial token is discarded, and the segment ends
-  with the complete tokens before it. A segment with no complete token gives
-  no result.
+  STATUS.protocol_error. The partial token is discarded (its beats are not
+  counted in DROPPED), and the segment ends with the complete tokens before
+  it. A segment with no complete token gives no result, is not counted in
+  SEGMENTS and sets LAST_LENGTH to 0.
 * Beats past the 256th token are accepted, counted in DROPPED and discarded up
   to and including the beat with ``op_tlast``, and STATUS.overlength is set.
   The segment is computed with L = 256.
@@ -134,7 +135,9 @@ transfer completes. The first transfer can complete at the third rising
 edge, and a transfer held in its access phase through the reset completes
 there. An address not in the table gives ``apb_pslverr`` high and read
 data 0, and a write to it changes nothing. Writes to read-only fields are
-ignored without an error. ``apb_paddr[1:0]`` are ignored.
+ignored without an error. ``apb_paddr[1:0]`` are ignored. Bits not listed
+read 0 and ignore writes. A transfer whose setup phase falls in the APB reset
+completes normally after the release.
 
 =======  ===========  ======  ===========  =====================================
 address  name         access  reset        fields
@@ -145,7 +148,9 @@ address  name         access  reset        fields
                                            decay_special, [2] overlength, [3]
                                            protocol_error (sticky, write 1 to
                                            clear); [8] core_in_reset (RO, live);
-                                           [9] busy (RO)
+                                           [9] busy (RO): a segment has started
+                                           and its last result beat has not
+                                           been accepted
 0x00C    SEGMENTS     RO      0            segments whose last result beat was
                                            accepted since the last core reset,
                                            modulo 2^32
@@ -226,9 +231,12 @@ A reset of one domain alone leaves the other domain running.
 
 * Core reset: every core and tile control register is reset. SRAM contents
   and datapath registers are not, and are never read before they are
-  written again. ``res_tvalid`` and ``op_tready`` are low from the first
-  ``clk`` edge after ``rst_n`` falls. The first beat can be accepted a fixed number of
-  cycles after ``rst_n`` rises (the synchronizer and the reset pipeline to
-  the tiles), and the testbench offers one in every cycle from the release.
+  written again. A core reset clears the core's SEGMENTS, DROPPED and
+  LAST_LENGTH counts, and the APB copies keep their values until the first
+  snapshot after the reset. A beat or result handshake at the first ``clk``
+  edge after ``rst_n`` falls may still complete. ``op_tready`` and
+  ``res_tvalid`` are low from the second edge until the release. The first
+  beat can be accepted 6 ``clk`` cycles after ``rst_n`` rises (the
+  synchronizer and the reset pipeline to the tiles).
 * APB reset: every APB register returns to its reset value. No APB transfer
   completes while ``apb_rst_n`` is low.
