@@ -31,7 +31,14 @@ read_sdc -read_dir /opt/signoff $sdc
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.10 -net_delay
 
-synthesize
+# The stages only guide the equivalence check and leave the netlist as it is.
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  file delete -force $::env(SYNTH_STAGES)
+  file mkdir $::env(SYNTH_STAGES)
+  set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize {*}$stages
 report_results > $reports/synth_results.rpt
 report_cell_usage -flat > $reports/synth_cells.rpt
 report_estimate -path_count 4 > $reports/synth_estimate.rpt
