@@ -62,17 +62,27 @@ TILE_RTL := rtl/capella_pkg.sv \
 TILE_FUNC_SDC := constraints/ssd_tile.func.sdc
 TILE_UTILIZATION := 0.68
 TILE_PLACE_DENSITY := 0.76
+FF_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(SS_LIBS))
+TILE_SETUP_MARGIN := 10
+TILE_HOLD_MARGIN := 5
+TILE_LAYER_ADJUSTMENT := 0.25
 
-export TILE_FUNC_SDC TILE_UTILIZATION TILE_PLACE_DENSITY
+export TILE_FUNC_SDC TILE_UTILIZATION TILE_PLACE_DENSITY FF_LIBS \
+       TILE_SETUP_MARGIN TILE_HOLD_MARGIN TILE_LAYER_ADJUSTMENT
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-image tile-early
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-groute tile-route \
+        tile-gds tile-views tile-image tile-early
 
-tile: tile-place tile-image
+tile: tile-gds tile-views tile-image
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-pdn: $(TILE)/pdn.odb
 tile-place: $(TILE)/place.odb
 tile-cts: $(TILE)/cts.odb
+tile-groute: $(TILE)/groute.odb
+tile-route: $(TILE)/final.odb
+tile-gds: $(TILE)/final.gds
+tile-views: $(TILE)/views/ssd_tile.lef
 tile-image: $(TILE)/place.png
 
 $(TILE)/synth.stamp: FORCE | build/.exists
@@ -101,10 +111,50 @@ $(TILE)/place.odb: $(TILE)/place.stamp
 	$(call pnr,flow/tile_place.tcl,$(TILE)/logs/place.log)
 
 $(TILE)/cts.stamp: FORCE | $(TILE)/place.odb
-	$(call stamp,$(TILE)/place.odb $(TILE_FUNC_SDC) flow/libraries.tcl flow/tile_cts.tcl flow/timing_report.tcl tools/tools.mk,$(DONT_USE))
+	$(call stamp,$(TILE)/place.odb $(TILE_FUNC_SDC) flow/tile_corners.tcl flow/tile_cts.tcl tools/pnr_hooks.tcl flow/scan_stitch.tcl flow/tile_scan_order.tcl flow/timing_report.tcl flow/tile_corner_report.tcl tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN))
 
 $(TILE)/cts.odb: $(TILE)/cts.stamp
 	$(call pnr,flow/tile_cts.tcl,$(TILE)/logs/cts.log)
+
+$(TILE)/groute.stamp: FORCE | $(TILE)/cts.odb
+	$(call stamp,$(TILE)/cts.odb $(TILE_FUNC_SDC) flow/tile_corners.tcl flow/tile_groute.tcl flow/timing_report.tcl flow/tile_corner_report.tcl tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_LAYER_ADJUSTMENT))
+
+$(TILE)/groute.odb: $(TILE)/groute.stamp
+	$(call pnr,flow/tile_groute.tcl,$(TILE)/logs/groute.log)
+
+$(TILE)/route.stamp: FORCE | $(TILE)/groute.odb
+	$(call stamp,$(TILE)/groute.odb $(TILE)/groute.guide $(TILE_FUNC_SDC) flow/tile_corners.tcl flow/tile_route.tcl flow/timing_report.tcl flow/tile_corner_report.tcl tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN))
+
+$(TILE)/final.odb: $(TILE)/route.stamp
+	$(call pnr,flow/tile_route.tcl,$(TILE)/logs/route.log)
+
+# The kit's cell layouts are read where they lie.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(TILE)/gds.stamp: FORCE | $(TILE)/final.odb
+	$(call stamp,$(TILE)/final.def flow/tile_gds.py,$(CELL_GDS) $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS))
+
+$(TILE)/final.gds: $(TILE)/gds.stamp
+	klayout -zz -r flow/tile_gds.py \
+	  -rd def=$(TILE)/final.def -rd out=$@ -rd tech=$(LAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" \
+	  2>&1 | tee $(TILE)/logs/gds.log
+
+# The views are timed without the driving cell on the clock pin, which
+# would otherwise be counted into every arc. The top drives each tile's clock
+# pin early by the insertion delay in latency_CORNER.rpt.
+$(TILE)/views.stamp: FORCE | $(TILE)/final.odb
+	$(call stamp,$(TILE)/final.odb $(TILE)/final.spef $(TILE_FUNC_SDC) flow/tile_views.tcl tools/tools.mk,$(SS_LIBS) $(FF_LIBS))
+
+$(TILE)/views/ssd_tile.lef $(TILE)/views/ssd_tile_ss.lib $(TILE)/views/ssd_tile_ff.lib &: $(TILE)/views.stamp
+	mkdir -p $(TILE)/views
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $(TILE_FUNC_SDC) > $(TILE)/views/ssd_tile.views.sdc
+	grep -q 'all_inputs -no_clocks' $(TILE)/views/ssd_tile.views.sdc
+	VIEW_CORNER=ss $(call pnr,flow/tile_views.tcl,$(TILE)/logs/views_ss.log)
+	VIEW_CORNER=ff $(call pnr,flow/tile_views.tcl,$(TILE)/logs/views_ff.log)
+	cat $(TILE)/views/latency_ss.rpt $(TILE)/views/latency_ff.rpt
 
 $(TILE)/place.png: $(TILE)/place.odb flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TILE)/place.def LAYOUT_IMAGE=$@ \
@@ -152,10 +202,64 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	MACRO_LIBS="$(SRAM_LIB)" BLACKBOXES=ssd_tile \
 	  $(SYNTH) capella_ssd $(TOP_FUNC_SDC) $@ $(TOP)/reports $(TOP_RTL) 2>&1 | tee $(TOP)/logs/synth.log
 
+# TOP FLOORPLAN AND PLACEMENT
+# Floorplan, power grid and placement of the top, a global route of the
+# placed design with its congestion map, and the floorplan check.
+TILE_LEF := $(TILE)/views/ssd_tile.lef
+TILE_LIB := $(TILE)/views/ssd_tile_ss.lib
+TOP_CHECK_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_LEF)
+
+export TILE_LEF TILE_LIB TOP_FUNC_SDC
+
+.PHONY: top-floorplan top-pdn top-place top-groute top-congestion top-check
+
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-place: $(TOP)/place.odb
+top-groute: $(TOP)/groute.odb
+top-congestion: $(TOP)/congestion.png
+top-check: $(TOP)/check_floorplan.log
+
+$(TOP)/floorplan.stamp: FORCE | build/.exists
+	$(call stamp,$(TOP)/synth.v $(TILE_LEF) $(TILE_LIB) $(TOP_FUNC_SDC) flow/libraries.tcl flow/top_libraries.tcl flow/top_settings.tcl flow/top_floorplan.tcl flow/top_pins.tcl flow/scan_swap.tcl tools/tools.mk,$(DONT_USE))
+
+# The tile's views come from the tile flow: their content is in the stamp,
+# but they are no prerequisite, so that the top never starts the tile flow.
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth.v
+	mkdir -p $(TOP)/reports $(TOP)/logs
+	$(call pnr,flow/top_floorplan.tcl,$(TOP)/logs/floorplan.log)
+	cat $(TOP)/reports/floorplan.rpt
+
+$(TOP)/pdn.stamp: FORCE | build/.exists
+	$(call stamp,$(TOP)/floorplan.odb flow/top_libraries.tcl flow/top_settings.tcl flow/top_pdn.tcl tools/tools.mk,)
+
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp $(TOP)/floorplan.odb
+	$(call pnr,flow/top_pdn.tcl,$(TOP)/logs/pdn.log)
+
+$(TOP)/place.stamp: FORCE | build/.exists
+	$(call stamp,$(TOP)/pdn.odb $(TOP_FUNC_SDC) flow/top_libraries.tcl flow/top_settings.tcl flow/top_place.tcl flow/top_pins.tcl flow/timing_report.tcl tools/tools.mk,$(DONT_USE))
+
+$(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/pdn.odb
+	$(call pnr,flow/top_place.tcl,$(TOP)/logs/place.log)
+
+$(TOP)/groute.stamp: FORCE | build/.exists
+	$(call stamp,$(TOP)/place.odb flow/top_libraries.tcl flow/top_settings.tcl flow/top_groute.tcl tools/tools.mk,)
+
+$(TOP)/groute.odb: $(TOP)/groute.stamp $(TOP)/place.odb
+	$(call pnr,flow/top_groute.tcl,$(TOP)/logs/groute.log)
+	grep -A12 'GRT-0096' $(TOP)/logs/groute.log
+
+$(TOP)/congestion.png: $(TOP)/place.odb flow/top_congestion.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP)/place.def LAYOUT_IMAGE=$@ \
+	  openroad -threads 4 -no_splash -exit flow/top_congestion.tcl > $(TOP)/logs/congestion.log 2>&1
+
+$(TOP)/check_floorplan.log: $(TOP)/place.odb flow/check_floorplan.py flow/top_settings.tcl
+	status=0; python3 flow/check_floorplan.py $(TOP)/place.def $(addprefix --lef ,$(TOP_CHECK_LEFS)) \
+	  > $@.new || status=$$?; cat $@.new; test $$status -eq 0
+	mv $@.new $@
+
 # TESTS
-.PHONY: test clean-tile FORCE
-test:
-	@echo "no tests yet"
+.PHONY: clean-tile FORCE
 
 clean-tile:
 	rm -rf $(TILE)
@@ -174,7 +278,7 @@ LATENCY_RTL := $(filter-out rtl/capella_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LATENCY_SOURCES := $(LATENCY_RTL) $(sort $(wildcard tb/models/*.sv)) tb/latency_tb.sv
 LATENCY_CASE := tests/cases/latency/segments
 LATENCY_VERILATOR := verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
-                     --top-module latency_tb
+                     --timescale 1ns/1ps --top-module latency_tb
 
 .PHONY: latency latency-lanes4
 
@@ -198,7 +302,91 @@ build/latency_lanes4/obj/latency_tb: build/latency_lanes4/capella_pkg.sv $(LATEN
 
 build/latency/latency.log build/latency_lanes4/latency.log: %/latency.log: %/obj/latency_tb \
   $(LATENCY_CASE).ops.hex $(LATENCY_CASE).info.hex
+	rm -f $@
 	$< +case=$(LATENCY_CASE) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	cat $@.new
 	grep -q '^BENCH PASS' $@.new
 	mv $@.new $@
+
+# EQUIVALENCE
+# The last netlist of each level against its RTL, in functional mode. The
+# tile is proved from its routed database and the top from its synthesized
+# netlist, as far as its flow goes in this file.
+include tools/equiv.mk
+
+SCAN_OUTPUTS := scan_out
+TILE_EQUIV := build/equiv_tile
+TILE_EQUIV_STAGE := final
+TILE_EQUIV_NETLIST := $(TILE_EQUIV)/$(TILE_EQUIV_STAGE).v
+TILE_EQUIV_WALL := 900
+TOP_EQUIV := build/equiv_top
+TOP_EQUIV_NETLIST := $(TOP)/synth.v
+TOP_EQUIV_WALL := 1800
+
+.PHONY: tile-equiv top-equiv
+
+tile-equiv: $(TILE_EQUIV)/pass
+top-equiv: $(TOP_EQUIV)/pass
+
+# Synthesis runs a second time to write its stages, which guide the proof,
+# and must give the flow's netlist byte for byte.
+$(TILE_EQUIV)/in/stages/ladder.txt: $(TILE)/synth.v
+	mkdir -p $(TILE_EQUIV)/synth
+	SYNTH_STAGES=$(@D) $(SYNTH) ssd_tile $(TILE_FUNC_SDC) $(TILE_EQUIV)/synth/synth.v $(TILE_EQUIV)/synth \
+	  $(TILE_RTL) > $(TILE_EQUIV)/synth/synth.log 2>&1 || { tail -20 $(TILE_EQUIV)/synth/synth.log; exit 1; }
+	cmp $(TILE_EQUIV)/synth/synth.v $(TILE)/synth.v
+
+$(TILE_EQUIV)/in/reference.v: $(TILE_RTL) tools/equiv.mk | build/.exists
+	mkdir -p $(@D)
+	$(call equiv_reference,ssd_tile,$@,$(SCAN_OUTPUTS),,$(SS_LIBS),$(TILE_RTL)) \
+	  > $(TILE_EQUIV)/reference.log 2>&1 || { tail -20 $(TILE_EQUIV)/reference.log; exit 1; }
+
+$(TILE_EQUIV)/$(TILE_EQUIV_STAGE).v: $(TILE)/$(TILE_EQUIV_STAGE).odb flow/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_FILE=$@ $(call pnr,flow/write_netlist.tcl,$(TILE_EQUIV)/netlist.log) > /dev/null
+
+# Stitching drives the scan outputs, which the RTL ties off, so the copy
+# under proof has them as plain wires.
+$(TILE_EQUIV)/in/netlist.v: $(TILE_EQUIV_NETLIST) flow/remove_ports.py
+	mkdir -p $(@D)
+	python3 flow/remove_ports.py $< $@ $(SCAN_OUTPUTS)
+
+$(TILE_EQUIV)/job.yaml: tools/equiv.mk tools/equiv_job.py Makefile | build/.exists
+	mkdir -p $(@D)
+	$(call equiv_job,ssd_tile,$(SS_LIBS),clk,scan_en=0,$(TILE_EQUIV_WALL)) > $@
+
+$(TILE_EQUIV)/pass: $(TILE_EQUIV)/job.yaml $(TILE_EQUIV)/in/reference.v $(TILE_EQUIV)/in/netlist.v \
+  $(TILE_EQUIV)/in/stages/ladder.txt
+	rm -f $@
+	($(call equiv_run,$(TILE_EQUIV))) 2>&1 | tee $(TILE_EQUIV)/equiv.log
+	touch $@
+
+$(TOP_EQUIV)/in/stages/ladder.txt: $(TOP)/synth.v
+	mkdir -p $(TOP_EQUIV)/synth
+	MACRO_LIBS="$(SRAM_LIB)" BLACKBOXES=ssd_tile SYNTH_STAGES=$(@D) \
+	  $(SYNTH) capella_ssd $(TOP_FUNC_SDC) $(TOP_EQUIV)/synth/synth.v $(TOP_EQUIV)/synth \
+	  $(TOP_RTL) > $(TOP_EQUIV)/synth/synth.log 2>&1 || { tail -20 $(TOP_EQUIV)/synth/synth.log; exit 1; }
+	cmp $(TOP_EQUIV)/synth/synth.v $(TOP)/synth.v
+
+# The tiles are black boxes and the SRAMs Liberty macros, so both are
+# compared at their pins.
+$(TOP_EQUIV)/in/reference.v: $(TOP_RTL) tools/equiv.mk | build/.exists
+	mkdir -p $(@D)
+	$(call equiv_reference,capella_ssd,$@,$(SCAN_OUTPUTS),ssd_tile,$(SS_LIBS) $(SRAM_LIB),$(TOP_RTL)) \
+	  > $(TOP_EQUIV)/reference.log 2>&1 || { tail -20 $(TOP_EQUIV)/reference.log; exit 1; }
+
+$(TOP_EQUIV)/in/netlist.v: $(TOP_EQUIV_NETLIST) flow/remove_ports.py
+	mkdir -p $(@D)
+	python3 flow/remove_ports.py $< $@ $(SCAN_OUTPUTS)
+
+$(TOP_EQUIV)/job.yaml: tools/equiv.mk tools/equiv_job.py Makefile | build/.exists
+	mkdir -p $(@D)
+	$(call equiv_job,capella_ssd,$(SS_LIBS) $(SRAM_LIB),clk apb_clk,scan_en=0,$(TOP_EQUIV_WALL)) > $@
+
+$(TOP_EQUIV)/pass: $(TOP_EQUIV)/job.yaml $(TOP_EQUIV)/in/reference.v $(TOP_EQUIV)/in/netlist.v \
+  $(TOP_EQUIV)/in/stages/ladder.txt
+	rm -f $@
+	($(call equiv_run,$(TOP_EQUIV))) 2>&1 | tee $(TOP_EQUIV)/equiv.log
+	touch $@
+
+include tests/checks.mk

@@ -381,3 +381,124 @@ pins                                      direction  max ps  min ps
 ``scan_en``, ``scan_in``                  in         250     0
 ``dr_data``, ``scan_out``                 out        250     -10
 ========================================  =========  ======  ======
+
+Top floorplan
+-------------
+
+The SRAM band sets the width of the top and the utilization rule sets its
+height. The floorplan script derives both from the synthesized netlist and
+the tile's abstract at every run, and writes them to its report. The figures
+below are those of the first full netlist (60,602 cells) and the tile
+abstract of 83.97 x 83.97 um.
+
+Width
+   The band holds, west to east, the C, X and B pairs, the root, and the B,
+   X and C pairs. Each pair is two macros around a 6 um pin channel, the
+   west macro mirrored, with a 2 um halo on the back, top and bottom of each
+   macro. The pin side has no halo, because the channel rows hold the pair
+   registers. The width is 6 (2 x 33.25 + 6 + 2 x 2) + 15 = 474.0 um, which
+   is 474.012 um on the site grid. The root column takes what the grid adds.
+
+Height
+   Utilization is the area of standard cells and tiles over the core less
+   the SRAMs, their halos and the keep-out, and must be 62%:
+
+   .. math::
+
+      H = \left( \frac{8 A_{tile} + A_{cells} + A_{hold}}{0.62}
+          + A_{SRAM} + A_{keep-out} \right) / W
+
+   with 8 A_tile = 56,408 um2, A_cells = 11,049 um2 (every flop counted as
+   its scan twin), A_hold = 146 um2 (2,000 BUFx2 for hold repair),
+   A_SRAM = 12 (33.25 x 84 + 2 x 84 + 4 x 35.25) = 37,224 um2 and
+   A_keep-out = 1,600 um2. That gives 311.94 um, or 312.12 um in whole rows.
+   The stack of two tile rows, the band with its halos, two band channels
+   of at least 14 um and a south strip of 12 um needs 295.94 um. The spare
+   16.18 um goes to the band channels, which carry every leaf net out to
+   both tiles of its pair, so each is 22.09 um high.
+
+Tile rows
+   Four tiles, two plain channels of 12 um and the central gap of 48 um take
+   407.88 um, which leaves 33.07 um at each end of a row. Tiles sit on the
+   M5 track grid of their pins, and the inner tile of a pair is snapped
+   towards its partner so that no plain channel is wider than 12 um.
+
+Keep-out
+   40 x 40 um centred on the north edge, from x = 217.006 to 257.006 um and
+   y = 272.12 um to the edge. It has a hard placement blockage and routing
+   blockages on M1 to M7. Above the rails the routing blockages reach 0.5 um
+   further, since the grid ends a strap with a via enclosure past the
+   blockage edge.
+
+The outline is 474.012 x 312.12 um (aspect 1.52). The macros stand at:
+
+=================  ========  ========  ======  ===============================
+instance           x um      y um      orient  pins face
+=================  ========  ========  ======  ===============================
+``u_sram_cw0``     2.000     120.096   MY      east, C west channel
+``u_sram_cw1``     41.250    120.096   R0      west, C west channel
+``u_sram_x0``      78.500    120.096   MY      east, X west channel
+``u_sram_x1``      117.750   120.096   R0      west, X west channel
+``u_sram_b0``      155.000   120.096   MY      east, B west channel
+``u_sram_b1``      194.250   120.096   R0      west, B west channel
+``u_sram_b2``      246.512   120.096   MY      east, B east channel
+``u_sram_b3``      285.762   120.096   R0      west, B east channel
+``u_sram_x2``      323.012   120.096   MY      east, X east channel
+``u_sram_x3``      362.262   120.096   R0      west, X east channel
+``u_sram_ce0``     399.512   120.096   MY      east, C east channel
+``u_sram_ce1``     438.762   120.096   R0      west, C east channel
+``u_tile0``        33.072    228.150   MX      south, band
+``u_tile1``        129.024   228.150   MX      south, band
+``u_tile2``        33.072    12.000    R0      north, band
+``u_tile3``        129.024   12.000    R0      north, band
+``u_tile4``        261.024   228.150   MX      south, band
+``u_tile5``        356.976   228.150   MX      south, band
+``u_tile6``        261.024   12.000    R0      north, band
+``u_tile7``        356.976   12.000    R0      north, band
+=================  ========  ========  ======  ===============================
+
+Placement regions
+   The placer keeps the structure of the broadcast with fences, found from
+   the netlist's connections rather than its names where the names are not
+   fixed:
+
+   * Each pin channel holds only the cells that the pair's read pins feed,
+     up to and including the first registers (the pair registers and their
+     slice select), and nothing else.
+   * The root column holds only the registers behind the B and X pair
+     registers.
+   * Leaf p is fenced into the band channel beside tiles 2p and 2p+1, one
+     tile wide and centred on the pair, so that its nets run out to both
+     tiles in both directions.
+   * The plain channels and the ends of the tile rows have no rows, because
+     logic there could only leave them around a tile. The west end of the
+     south row is kept for the APB registers alone.
+   * Both central gaps are held to 40% density during global placement,
+     since every wire between the south strip and the band that does not
+     climb over a tile passes the southern one.
+
+Pins
+   ``clk``, ``rst_n``, ``op_*`` and ``res_*`` are on the south edge on M5,
+   with ``res_*`` in the width of the southern central gap, where the drain
+   is. ``apb_*`` and ``scan_*`` are on the west edge on M4, beside the APB
+   registers at the west end of the south row.
+
+Power grid
+   The M9 straps are the block's supply pins.
+
+   =====  =========  ========  =========================================
+   layer  width um   pitch um  use
+   =====  =========  ========  =========================================
+   M1     0.018      row       rails
+   M2     0.018      row       rails
+   M5     0.12       5.4       straps; every pin channel gets VDD and VSS
+   M6     0.288      10.8      straps, also over the SRAMs
+   M7     0.288      21.6      straps, land on the tiles' M6 supply pins
+   M8     1.6        10.8      straps
+   M9     1.6        10.8      straps and supply pins
+   =====  =========  ========  =========================================
+
+   Over each SRAM, M5 straps at 5.4 um reach the macro's M4 supply pins. Via
+   cuts above M6 are spaced 0.34 by 0.08 um (V6), 0.08 um (V7) and 0.114 um
+   (V8), since the default arrays break the cut spacing there. No strap on
+   M1 to M7 enters the keep-out.
