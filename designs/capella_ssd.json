@@ -83,7 +83,8 @@
   "spec": "doc/plan.rst",
   "model": "model/capella_model.py",
   "macros": [
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "ssd_tile"
   ],
   "platform": "asap7",
   "flow": {
