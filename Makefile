@@ -165,7 +165,7 @@ tile-early: $(TILE)/place.odb
 
 # TOP
 # The tiles stay black boxes until their timing views are built.
-TOP := build/capella_ssd
+TOP ?= build/capella_ssd
 TOP_RTL := rtl/capella_pkg.sv \
            rtl/reset_sync.sv \
            rtl/sync_bit.sv \
@@ -204,20 +204,25 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 
 # TOP FLOORPLAN AND PLACEMENT
 # Floorplan, power grid and placement of the top, a global route of the
-# placed design with its congestion map, and the floorplan check.
+# placed design with its congestion map, the floorplan check and the early
+# sign-off run on the placed DEF. TOP may name another folder under build/
+# for a trial layout, which then needs its own copy of synth.v.
 TILE_LEF := $(TILE)/views/ssd_tile.lef
 TILE_LIB := $(TILE)/views/ssd_tile_ss.lib
 TOP_CHECK_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_LEF)
+TOP_BUILD := $(TOP)
+PNR_TOP_HOOKS := tools/pnr_top_hooks.tcl
 
-export TILE_LEF TILE_LIB TOP_FUNC_SDC
+export TILE_LEF TILE_LIB TOP_FUNC_SDC TOP_BUILD PNR_TOP_HOOKS
 
-.PHONY: top-floorplan top-pdn top-place top-groute top-congestion top-check
+.PHONY: top-floorplan top-pdn top-place top-groute top-congestion top-image top-check top-early
 
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 top-groute: $(TOP)/groute.odb
 top-congestion: $(TOP)/congestion.png
+top-image: $(TOP)/place.png
 top-check: $(TOP)/check_floorplan.log
 
 $(TOP)/floorplan.stamp: FORCE | build/.exists
@@ -230,33 +235,41 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth.v
 	$(call pnr,flow/top_floorplan.tcl,$(TOP)/logs/floorplan.log)
 	cat $(TOP)/reports/floorplan.rpt
 
-$(TOP)/pdn.stamp: FORCE | build/.exists
+$(TOP)/pdn.stamp: FORCE | $(TOP)/floorplan.odb
 	$(call stamp,$(TOP)/floorplan.odb flow/top_libraries.tcl flow/top_settings.tcl flow/top_pdn.tcl tools/tools.mk,)
 
 $(TOP)/pdn.odb: $(TOP)/pdn.stamp $(TOP)/floorplan.odb
 	$(call pnr,flow/top_pdn.tcl,$(TOP)/logs/pdn.log)
 
-$(TOP)/place.stamp: FORCE | build/.exists
-	$(call stamp,$(TOP)/pdn.odb $(TOP_FUNC_SDC) flow/top_libraries.tcl flow/top_settings.tcl flow/top_place.tcl flow/top_pins.tcl flow/timing_report.tcl tools/tools.mk,$(DONT_USE))
+$(TOP)/place.stamp: FORCE | $(TOP)/pdn.odb
+	$(call stamp,$(TOP)/pdn.odb $(TOP_FUNC_SDC) flow/top_libraries.tcl flow/top_settings.tcl flow/top_place.tcl flow/top_pins.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/timing_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(DONT_USE))
 
 $(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/pdn.odb
 	$(call pnr,flow/top_place.tcl,$(TOP)/logs/place.log)
+	cat $(TOP)/reports/place.wns.rpt $(TOP)/reports/place.scan_en.rpt
 
-$(TOP)/groute.stamp: FORCE | build/.exists
-	$(call stamp,$(TOP)/place.odb flow/top_libraries.tcl flow/top_settings.tcl flow/top_groute.tcl tools/tools.mk,)
+$(TOP)/groute.stamp: FORCE | $(TOP)/place.odb
+	$(call stamp,$(TOP)/place.odb $(TOP_FUNC_SDC) flow/top_libraries.tcl flow/top_settings.tcl flow/top_groute.tcl flow/timing_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,)
 
 $(TOP)/groute.odb: $(TOP)/groute.stamp $(TOP)/place.odb
 	$(call pnr,flow/top_groute.tcl,$(TOP)/logs/groute.log)
 	grep -A12 'GRT-0096' $(TOP)/logs/groute.log
 
-$(TOP)/congestion.png: $(TOP)/place.odb flow/top_congestion.tcl
+$(TOP)/congestion.png: $(TOP)/place.odb flow/top_congestion.tcl flow/top_settings.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP)/place.def LAYOUT_IMAGE=$@ \
 	  openroad -threads 4 -no_splash -exit flow/top_congestion.tcl > $(TOP)/logs/congestion.log 2>&1
+
+$(TOP)/place.png: $(TOP)/place.odb flow/top_layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP)/place.def LAYOUT_IMAGE=$@ \
+	  openroad -threads 4 -no_splash -exit flow/top_layout_image.tcl > $(TOP)/logs/image.log 2>&1
 
 $(TOP)/check_floorplan.log: $(TOP)/place.odb flow/check_floorplan.py flow/top_settings.tcl
 	status=0; python3 flow/check_floorplan.py $(TOP)/place.def $(addprefix --lef ,$(TOP_CHECK_LEFS)) \
 	  > $@.new || status=$$?; cat $@.new; test $$status -eq 0
 	mv $@.new $@
+
+top-early: $(TOP)/place.odb
+	signoff run signoff/capella_ssd.toml -j 4 --early $(TOP)/place.def --out build/signoff/capella_ssd.early
 
 # TESTS
 .PHONY: clean-tile FORCE

@@ -17,6 +17,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
+# The tile's flow writes SS and FF views only, and sign-off's typical corner
+# reads the SS one, so the tile takes the 10% of a typical-only view too.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */ssd_tile]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */ssd_tile]
+
 # PORT DRIVERS AND LOADS
 # Outputs see about 50 um of wire and a register of the cluster's network port.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -74,24 +79,27 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 
 # SCAN
 # scan_en is left free here, so that shift paths get hold repair in the flow.
-# It is timed on clk alone, and its paths into the APB registers are bounded
-# as crossings. Chain 19 holds the APB registers and the other chains the
-# core's.
-set_input_delay {*}$core_outside -max 430 [get_ports scan_en]
+# It is static in functional mode and changes only with the shift clock at
+# 100 MHz, so it takes a nominal 100 ps outside. Its paths into the APB
+# registers are bounded as crossings.
+set_input_delay {*}$core_outside -max 100 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
+# Scan data moves only in shift mode, whose own constraints time it at
+# 100 MHz, so here the ports take the same nominal 100 ps. Chain 19 holds the
+# APB registers and the other chains the core's.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 430 $core_scan_in
+set_input_delay {*}$core_outside -max 100 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 380 $core_scan_out
+set_output_delay {*}$core_outside -max 100 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
-set_input_delay {*}$apb_outside -max 4500 [get_ports {scan_in[19]}]
+set_input_delay {*}$apb_outside -max 100 [get_ports {scan_in[19]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$apb_outside -max 4500 [get_ports {scan_out[19]}]
+set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[19]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[19]}]

@@ -22,6 +22,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
+# The tile's flow writes SS and FF views only, and sign-off's typical corner
+# reads the SS one, so the tile takes the 10% of a typical-only view too.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */ssd_tile]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */ssd_tile]
+
 # PORT DRIVERS AND LOADS
 # Outputs see about 50 um of wire and a register of the cluster's network port.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -388,7 +388,7 @@ Top floorplan
 The SRAM band sets the width of the top and the utilization rule sets its
 height. The floorplan script derives both from the synthesized netlist and
 the tile's abstract at every run, and writes them to its report. The figures
-below are those of the first full netlist (60,602 cells) and the tile
+below are those of the re-pipelined netlist (66,252 cells) and the tile
 abstract of 83.97 x 83.97 um.
 
 Width
@@ -408,80 +408,120 @@ Height
       H = \left( \frac{8 A_{tile} + A_{cells} + A_{hold}}{0.62}
           + A_{SRAM} + A_{keep-out} \right) / W
 
-   with 8 A_tile = 56,408 um2, A_cells = 11,049 um2 (every flop counted as
+   with 8 A_tile = 56,408 um2, A_cells = 12,621 um2 (every flop counted as
    its scan twin), A_hold = 146 um2 (2,000 BUFx2 for hold repair),
    A_SRAM = 12 (33.25 x 84 + 2 x 84 + 4 x 35.25) = 37,224 um2 and
-   A_keep-out = 1,600 um2. That gives 311.94 um, or 312.12 um in whole rows.
-   The stack of two tile rows, the band with its halos, two band channels
-   of at least 14 um and a south strip of 12 um needs 295.94 um. The spare
-   16.18 um goes to the band channels, which carry every leaf net out to
-   both tiles of its pair, so each is 22.09 um high.
+   A_keep-out = 1,600 um2. That gives 317.28 um, or 317.52 um in whole rows.
+   The tile rows stand on the north and south edges, so the stack of two
+   tile rows, the band with its halos and two band channels of at least
+   14 um needs 283.94 um. The spare 33.58 um goes to the two band channels,
+   60% of it to the south one, which carries the write data and the port
+   registers besides the leaves. The south channel is 34.02 um high in whole
+   rows and the north one 27.56 um.
 
 Tile rows
-   Four tiles, two plain channels of 12 um and the central gap of 48 um take
-   407.88 um, which leaves 33.07 um at each end of a row. Tiles sit on the
-   M5 track grid of their pins, and the inner tile of a pair is snapped
-   towards its partner so that no plain channel is wider than 12 um.
+   Each tile pair stands at its end of the die, the outer tile on the die
+   edge and the inner one 11.98 um from it, so that no plain channel is
+   wider than 12 um. Tiles sit on the M5 track grid of their pins. The four
+   tiles and two plain channels of a row take 359.84 um, and with the east
+   pair on the M5 grid the central gap between the pairs is 114.13 um wide
+   in both rows. The gaps hold logic and, in the north, the keep-out, so
+   they are not plain channels.
 
 Keep-out
    40 x 40 um centred on the north edge, from x = 217.006 to 257.006 um and
-   y = 272.12 um to the edge. It has a hard placement blockage and routing
+   y = 277.52 um to the edge. It has a hard placement blockage and routing
    blockages on M1 to M7. Above the rails the routing blockages reach 0.5 um
    further, since the grid ends a strap with a via enclosure past the
    blockage edge.
 
-The outline is 474.012 x 312.12 um (aspect 1.52). The macros stand at:
+The outline is 474.012 x 317.52 um (aspect 1.49). The macros stand at:
 
 =================  ========  ========  ======  ===============================
 instance           x um      y um      orient  pins face
 =================  ========  ========  ======  ===============================
-``u_sram_cw0``     2.000     120.096   MY      east, C west channel
-``u_sram_cw1``     41.250    120.096   R0      west, C west channel
-``u_sram_x0``      78.500    120.096   MY      east, X west channel
-``u_sram_x1``      117.750   120.096   R0      west, X west channel
-``u_sram_b0``      155.000   120.096   MY      east, B west channel
-``u_sram_b1``      194.250   120.096   R0      west, B west channel
-``u_sram_b2``      246.512   120.096   MY      east, B east channel
-``u_sram_b3``      285.762   120.096   R0      west, B east channel
-``u_sram_x2``      323.012   120.096   MY      east, X east channel
-``u_sram_x3``      362.262   120.096   R0      west, X east channel
-``u_sram_ce0``     399.512   120.096   MY      east, C east channel
-``u_sram_ce1``     438.762   120.096   R0      west, C east channel
-``u_tile0``        33.072    228.150   MX      south, band
-``u_tile1``        129.024   228.150   MX      south, band
-``u_tile2``        33.072    12.000    R0      north, band
-``u_tile3``        129.024   12.000    R0      north, band
-``u_tile4``        261.024   228.150   MX      south, band
-``u_tile5``        356.976   228.150   MX      south, band
-``u_tile6``        261.024   12.000    R0      north, band
-``u_tile7``        356.976   12.000    R0      north, band
+``u_sram_cw0``     2.000     120.000   MY      east, C west channel
+``u_sram_cw1``     41.250    120.000   R0      west, C west channel
+``u_sram_x0``      78.500    120.000   MY      east, X west channel
+``u_sram_x1``      117.750   120.000   R0      west, X west channel
+``u_sram_b0``      155.000   120.000   MY      east, B west channel
+``u_sram_b1``      194.250   120.000   R0      west, B west channel
+``u_sram_b2``      246.512   120.000   MY      east, B east channel
+``u_sram_b3``      285.762   120.000   R0      west, B east channel
+``u_sram_x2``      323.012   120.000   MY      east, X east channel
+``u_sram_x3``      362.262   120.000   R0      west, X east channel
+``u_sram_ce0``     399.512   120.000   MY      east, C east channel
+``u_sram_ce1``     438.762   120.000   R0      west, C east channel
+``u_tile0``        0.000     233.550   MX      south, band
+``u_tile1``        95.952    233.550   MX      south, band
+``u_tile2``        0.000     0.000     R0      north, band
+``u_tile3``        95.952    0.000     R0      north, band
+``u_tile4``        294.048   233.550   MX      south, band
+``u_tile5``        390.000   233.550   MX      south, band
+``u_tile6``        294.048   0.000     R0      north, band
+``u_tile7``        390.000   0.000     R0      north, band
 =================  ========  ========  ======  ===============================
 
 Placement regions
-   The placer keeps the structure of the broadcast with fences, found from
-   the netlist's connections rather than its names where the names are not
-   fixed:
+   The placer keeps the structure of the data flow with regions. Only the
+   registers carry their module's name after synthesis, so each region is
+   given its registers, and the logic whose outputs reach the registers of
+   that region alone joins it. The placer keeps every other cell out of a
+   region, and repair buffers join none, so the regions below serve global
+   placement only, and all but the pin channels and the root are removed
+   before repair and legalization.
 
-   * Each pin channel holds only the cells that the pair's read pins feed,
-     up to and including the first registers (the pair registers and their
-     slice select), and nothing else.
-   * The root column holds only the registers behind the B and X pair
-     registers.
-   * Leaf p is fenced into the band channel beside tiles 2p and 2p+1, one
-     tile wide and centred on the pair, so that its nets run out to both
-     tiles in both directions.
-   * The plain channels and the ends of the tile rows have no rows, because
-     logic there could only leave them around a tile. The west end of the
-     south row is kept for the APB registers alone.
-   * Both central gaps are held to 40% density during global placement,
-     since every wire between the south strip and the band that does not
-     climb over a tile passes the southern one.
+   =====================  =============================================  ==========
+   region                 contents                                       kind
+   =====================  =============================================  ==========
+   pin channel (six)      the pair's read cone up to and including the   exclusive
+                          pair registers and their slice select
+   root column            the registers behind the B and X pair          exclusive
+                          registers, between the B pairs
+   port strip (twelve)    the macro's port registers                     inclusive
+                          (``u_writer.g_port[m]``), 10 um of the south
+                          band channel under the macro
+   leaf (four)            the leaf's registers, one tile wide over the    inclusive
+                          middle of its pair, in the band channel (in
+                          the south below the port strips)
+   stream                 ingress, prescale, the writer's core and the   inclusive
+                          drain: the southern central gap up to the
+                          port strips
+   store                  row exponent store, sequencer and the rest of  inclusive
+                          the feeder: the northern central gap below the
+                          keep-out
+   APB                    ``u_apb``, the west 36 um of the south band    inclusive
+                          channel
+   =====================  =============================================  ==========
+
+   The plain channels and the row ends have no rows, because logic there
+   could only leave them around a tile. The pin channels and the root
+   column stay fenced to the end, so that no repair or hold buffer lands
+   there. During global placement the two upper corners of the southern gap
+   (30 um square) are held to 30% density, since every east-west wire
+   between the gap and the south band channel turns there.
+
+Scan chains
+   Chains 0 to 15 run through the tiles, two a tile, straight from the
+   ports. The top's own scan flops are stitched by place after global
+   placement: those on ``clk`` into chains 16 to 18, three equal shares
+   taken from west to east, and those on ``apb_clk`` into chain 19. Each
+   chain runs back and forth in bands of ten rows from the north edge.
+   Flops with an asynchronous reset (the two reset synchronizers) have no
+   scan twin and stay out, and no chain ends on the first stage of a
+   synchronizer.
+
+Global route
+   Signals route on M2 to M7. The global router keeps 25% of M2 and 10% of
+   M3 for pin access and the rails, and gives all of M4 to M7. M6 is the
+   only east-west layer over the SRAM band and M7 the only layer over the
+   tiles, so neither carries more supply straps than the grid needs.
 
 Pins
    ``clk``, ``rst_n``, ``op_*`` and ``res_*`` are on the south edge on M5,
-   with ``res_*`` in the width of the southern central gap, where the drain
-   is. ``apb_*`` and ``scan_*`` are on the west edge on M4, beside the APB
-   registers at the west end of the south row.
+   all within the width of the southern central gap, where prescale and the
+   drain are. ``apb_*`` and ``scan_*`` are on the west edge on M4, beside
+   the APB registers at the west end of the south band channel.
 
 Power grid
    The M9 straps are the block's supply pins.
@@ -492,7 +532,7 @@ Power grid
    M1     0.018      row       rails
    M2     0.018      row       rails
    M5     0.12       5.4       straps; every pin channel gets VDD and VSS
-   M6     0.288      10.8      straps, also over the SRAMs
+   M6     0.288      21.6      straps, also over the SRAMs
    M7     0.288      21.6      straps, land on the tiles' M6 supply pins
    M8     1.6        10.8      straps
    M9     1.6        10.8      straps and supply pins

@@ -403,36 +403,46 @@ def main():
     return 1 if report.failed else 0
 
 
-# Chains that run from scan_in[k] through tiles, buffers and scan flops to
-# scan_out[k].
+# Chains that run from scan_in[k] through tiles, scan flops, and the buffers
+# and inverters between them, to scan_out[k]. A flop's output may also feed
+# logic through buffers, so each link is searched breadth first through
+# buffers and inverters alone.
 def trace_chains(design, count):
     pin_net = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             pin_net[(inst, pin)] = net
     masters = {name: c["master"] for name, c in design["components"].items()}
+
+    def next_link(net, chain):
+        queue, seen = [net], {net}
+        while queue:
+            current = queue.pop(0)
+            connections = design["nets"].get(current, [])
+            if ("PIN", f"scan_out[{chain}]") in connections:
+                return "end"
+            for inst, pin in connections:
+                if pin == "SI":
+                    return pin_net.get((inst, "QN")) or pin_net.get((inst, "Q"))
+                if pin.startswith("scan_in[") and inst != "PIN":
+                    return pin_net.get((inst, pin.replace("scan_in", "scan_out")))
+            for inst, pin in connections:
+                following = pin_net.get((inst, "Y"))
+                if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", masters.get(inst, "")) and following not in seen:
+                    seen.add(following)
+                    queue.append(following)
+        return None
+
     complete = 0
     for chain in range(count):
         net = design["pins"].get(f"scan_in[{chain}]", {}).get("net")
         for _ in range(100000):
             if net is None:
                 break
-            connections = design["nets"].get(net, [])
-            if ("PIN", f"scan_out[{chain}]") in connections:
+            net = next_link(net, chain)
+            if net == "end":
                 complete += 1
                 break
-            step = None
-            for inst, pin in connections:
-                master = masters.get(inst, "")
-                if pin == "SI":
-                    step = (inst, "QN" if (inst, "QN") in pin_net else "Q")
-                elif pin.startswith("scan_in[") and inst != "PIN":
-                    step = (inst, pin.replace("scan_in", "scan_out"))
-                elif pin == "A" and re.match(r"(BUF|HB)", master):
-                    step = (inst, "Y")
-                if step:
-                    break
-            net = pin_net.get(step) if step else None
     return complete
 
 

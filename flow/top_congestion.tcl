@@ -12,6 +12,9 @@ read_def $::env(LAYOUT_DEF)
 # overflow figures that count are those of the flow's own global route.
 source flow/top_settings.tcl
 set_routing_layers -signal $top_signal_layers
+foreach {layer adjustment} $top_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -congestion_iterations 1
 
 # The heat map is filled only once the viewer has started.

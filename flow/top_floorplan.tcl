@@ -1,5 +1,3 @@
-set build build/capella_ssd
-
 source flow/top_libraries.tcl
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -106,16 +104,20 @@ set root_width [expr {$width - 6 * $pair_width}]
 
 # HEIGHT
 # The height that gives the planned utilization, unless the stack of tile
-# rows, band, channels and south strip needs more. Spare height goes to the
-# two band channels, which carry each leaf's nets out to both of its tiles.
+# rows, band and channels needs more. The tile rows stand on the north and
+# south edges, and the two band channels share what is left. Both carry each
+# leaf's nets out to both of its tiles, and the south one also the write
+# data and the port registers, so it takes the larger share.
 set band_height [expr {$sram_height + 2 * $halo}]
 set sram_blocked [expr {12 * ($sram_width * $sram_height + $halo * $sram_height + 2 * $halo * ($sram_width + $halo))}]
 set keepout_area [expr {$top_keepout_size * $top_keepout_size}]
 set height_target [expr {($placed_area / $top_utilization + $sram_blocked + $keepout_area) / $width}]
-set height_stack [expr {2 * $tile_height + $band_height + 2 * $top_band_channel + $top_south_strip}]
+set height_stack [expr {2 * $tile_height + $band_height + 2 * $top_band_channel}]
 set height [snap_up [expr {max($height_target, $height_stack)}] $row_height]
-set strip $top_south_strip
-set band_channel [expr {($height - 2 * $tile_height - $band_height - $strip) / 2}]
+set channel_spare [expr {$height - 2 * $tile_height - $band_height - 2 * $top_band_channel}]
+set south_channel [expr {$top_band_channel + $top_south_channel_share * $channel_spare}]
+set south_channel [expr {floor($south_channel / $row_height + 1e-6) * $row_height}]
+set north_channel [expr {$height - 2 * $tile_height - $band_height - $south_channel}]
 set utilization [expr {$placed_area / ($width * $height - $sram_blocked - $keepout_area)}]
 
 # OUTLINE
@@ -126,7 +128,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # SRAM BAND
 # West to east: C, X, B, root, B, X, C. The west macro of each pair is
 # mirrored, so that both face their pins into the channel between them.
-set band_y [expr {$strip + $tile_height + $band_channel + $halo}]
+set band_y [expr {$tile_height + $south_channel + $halo}]
 set pair_x [dict create]
 set x $halo
 foreach kind $top_band_order {
@@ -168,21 +170,23 @@ if {[llength $srams] != 12} {
 # TILES
 # Tiles 0 and 1 lie north of the band's west half, 2 and 3 south of it, and
 # 4 to 7 likewise in the east half. North tiles are mirrored to face the band.
-set tile_row [expr {4 * $tile_width + 2 * $top_tile_channel + $top_central_gap}]
-if {$tile_row > $width} {
-  error "tile rows need [format %.2f $tile_row] um, the band gives [format %.2f $width]"
-}
+# Each pair stands at its end of the die, so that the central gaps take all
+# the width that the pairs leave: the southern one holds prescale and the
+# stream ports, the northern one the keep-out and the row exponent store.
+set grid [expr {double([[[$db getTech] findLayer M5] getPitch]) / $dbu}]
+set west_outer 0.0
+set east_outer [expr {floor(($width - $tile_width) / $grid + 1e-6) * $grid}]
 # Tiles go on the M5 track grid of their pins. The inner tile of each pair
 # is snapped towards its partner, so that no plain channel grows past
 # top_tile_channel.
-set margin [expr {($width - $tile_row) / 2}]
-set grid [expr {double([[[$db getTech] findLayer M5] getPitch]) / $dbu}]
-set west_outer [expr {round($margin / $grid) * $grid}]
-set east_outer [expr {round(($width - $margin - $tile_width) / $grid) * $grid}]
 set column_x [list $west_outer \
   [expr {floor(($west_outer + $tile_width + $top_tile_channel) / $grid + 1e-6) * $grid}] \
   [expr {ceil(($east_outer - $tile_width - $top_tile_channel) / $grid - 1e-6) * $grid}] \
   $east_outer]
+set central_gap [expr {[lindex $column_x 2] - [lindex $column_x 1] - $tile_width}]
+if {$central_gap < $top_central_gap} {
+  error "central gap of [format %.2f $central_gap] um, the floorplan needs $top_central_gap"
+}
 
 set tiles {}
 foreach inst [$block getInsts] {
@@ -195,7 +199,7 @@ foreach inst [$block getInsts] {
   }
   set north [expr {$number % 4 < 2}]
   set x [lindex $column_x [expr {($number / 4) * 2 + $number % 2}]]
-  set y [expr {$north ? $height - $tile_height : $strip}]
+  set y [expr {$north ? $height - $tile_height : 0.0}]
   place_macro -macro_name [$inst getName] -location [list $x $y] \
     -orientation [facing $master [expr {$north ? "south" : "north"}]]
   $inst setPlacementStatus FIRM
@@ -241,11 +245,9 @@ foreach inst $tiles {
 }
 
 # TILE ROW POCKETS
-# The plain channels between the tiles of a pair and the ends of the tile
-# rows open only towards the band channel, and M7 alone crosses the tiles,
-# so logic there has to route around the tiles. They get no rows, but for
-# the west end of the south row, which holds the APB registers.
-set apb_box {}
+# The plain channels between the tiles of a pair and the slivers at the row
+# ends open only towards the band channel, and M7 alone crosses the tiles, so
+# logic there would have to route around the tiles. They get no rows.
 foreach row {north south} {
   set members [lsort -integer -index 0 [lmap inst $tiles {
     set box [$inst getBBox]
@@ -265,15 +267,18 @@ foreach row {north south} {
   lappend edges [list [lindex $members end 1] [um $width]]
   foreach edge $edges {
     lassign $edge gx1 gx2
-    if {$row eq "south" && $gx1 == 0} {
-      set apb_box [list $gx1 $y1 [expr {$gx2 - $tile_halo}] $y2]
-      continue
+    if {$gx2 > $gx1} {
+      lappend blocked [list $gx1 $y1 $gx2 $y2]
     }
-    lappend blocked [list $gx1 $y1 $gx2 $y2]
   }
 }
+
+# APB
+# The APB registers stand at the west end of the south band channel, beside
+# their ports.
+set apb_box [list 0 [expr {[um $tile_height] + $tile_halo}] [um $top_apb_width] [expr {[um $band_y] - [um $halo]}]]
 set apb_region [odb::dbRegion_create $block apb]
-$apb_region setRegionType EXCLUSIVE
+$apb_region setRegionType INCLUSIVE
 odb::dbBox_create $apb_region {*}$apb_box
 set apb_group [odb::dbGroup_create $apb_region apb]
 foreach inst [$block getInsts] {
@@ -340,8 +345,8 @@ puts $report "SRAMs and halos   [format %.0f $sram_blocked] um2"
 puts $report "height at target  [format %.3f $height_target] um"
 puts $report "height of stack   [format %.3f $height_stack] um"
 puts $report "outline           [format %.3f $width] x [format %.3f $height] um"
-puts $report "band channels     [format %.3f $band_channel] um, south strip [format %.3f $strip] um"
-puts $report "tile margins      [format %.3f $margin] um"
+puts $report "band channels     [format %.3f $south_channel] um south, [format %.3f $north_channel] um north"
+puts $report "central gaps      [format %.3f $central_gap] um"
 puts $report "utilization       [format %.1f [expr {100 * $utilization}]] %"
 foreach inst [concat [lmap sram $srams {lindex $sram 0}] $tiles] {
   set box [$inst getBBox]

@@ -1,5 +1,3 @@
-set build build/capella_ssd
-
 source flow/top_libraries.tcl
 read_db $build/floorplan.odb
 
@@ -11,14 +9,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 to M9. M5 straps come every 5.4 um, so
-# that every 6 um pin channel holds a VDD and a VSS strap for its rows. M7
-# straps are sparse because M7 is the only signal layer over the tiles. M8
-# and M9 carry power alone, and the M9 straps are the block's supply pins.
+# that every 6 um pin channel holds a VDD and a VSS strap for its rows. M6
+# and M7 straps are sparse: M6 is the only east-west layer over the SRAM
+# band and M7 the only signal layer over the tiles. M8 and M9 carry power
+# alone, and the M9 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 21.6 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.288 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.7

@@ -1,6 +1,7 @@
 # PIN SIDES
-# Stream ports, clock and reset on the south edge, APB and scan on the west.
-# The result stream stands in the southern central gap, where the drain is.
+# Stream ports, clock and reset on the south edge, within the southern
+# central gap where prescale and the drain stand. APB and scan are on the
+# west edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -31,19 +32,28 @@ proc port_names {patterns} {
   return $names
 }
 
-set result_ports [port_names {res_*}]
 set south_ports [port_names $top_south_ports]
-set south_ports [lmap name $south_ports {expr {$name in $result_ports ? [continue] : $name}}]
 set west_ports [port_names $top_west_ports]
 
-set_io_pin_constraint -pin_names $result_ports \
+set_io_pin_constraint -pin_names $south_ports \
   -region bottom:[expr {double($gap_west) / $dbu}]-[expr {double($gap_east) / $dbu}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
 
-# APB and scan ports face the APB registers at the west end of the south row.
-set apb_box [lindex [[$block findRegion apb] getBoundaries] 0]
+# APB and scan ports face the APB registers at the west end of the south
+# band channel.
+set channel_bottom [$die yMin]
+set channel_top [$die yMax]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master eq $top_tile_cell && [$box yMin] < $middle} {
+    set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
+  }
+  if {$master eq $top_sram_cell} {
+    set channel_top [expr {min($channel_top, [$box yMin])}]
+  }
+}
 set_io_pin_constraint -pin_names $west_ports \
-  -region left:[expr {double([$apb_box yMin]) / $dbu}]-[expr {double([$apb_box yMax]) / $dbu}]
+  -region left:[expr {double($channel_bottom) / $dbu}]-[expr {double($channel_top) / $dbu}]
 
 place_pins -hor_layers [lindex $top_pin_layers 0] -ver_layers [lindex $top_pin_layers 1] \
   -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

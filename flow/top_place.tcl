@@ -1,11 +1,11 @@
-set build build/capella_ssd
-
 source flow/top_libraries.tcl
 read_db $build/pdn.odb
 read_sdc $::env(TOP_FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $top_signal_layers
+source $::env(PNR_TOP_HOOKS)
+source flow/top_scan_stitch.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -52,15 +52,143 @@ proc output_nets {insts} {
   return $nets
 }
 
+# The SRAMs that a net reaches through logic, within a few cells.
+proc cone_to_srams {nets {depth 3}} {
+  set srams [dict create]
+  for {set level 0} {$level < $depth && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[$master getName] eq $::top_sram_cell} {
+          dict set srams $inst 1
+          continue
+        }
+        if {[$master isBlock] || [$master isSequential]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $srams]
+}
+
+# Buffers of the scan enable tree, its depth and its largest fanout.
+proc scan_enable_report {file} {
+  set nets [list [[$::block findBTerm scan_en] getNet]]
+  set buffers 0
+  set depth 0
+  set widest 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          incr buffers
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    if {[llength $next] > 0} {
+      incr depth
+    }
+    set nets $next
+  }
+  set report [open $file w]
+  puts $report "scan_en tree: $buffers buffers and inverters in $depth levels, largest fanout $widest"
+  close $report
+}
+
+# The groups whose registers a cell's outputs reach through logic: "*" for
+# a register outside every group, a block or a port.
+proc load_groups {inst} {
+  if {[info exists ::load_groups($inst)]} {
+    return $::load_groups($inst)
+  }
+  set ::load_groups($inst) {}
+  set groups {}
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {![$output isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      lappend groups *
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} {
+        lappend groups *
+      } elseif {[$master isSequential]} {
+        set group [$load getGroup]
+        lappend groups [expr {$group eq "NULL" ? "*" : [$group getName]}]
+      } else {
+        lappend groups {*}[load_groups $load]
+      }
+    }
+  }
+  set ::load_groups($inst) [lsort -unique $groups]
+  return $::load_groups($inst)
+}
+
+# Logic that feeds the registers of one group alone joins that group, since
+# the placer keeps every other cell out of the group's boxes.
+proc add_group_logic {} {
+  set added [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set groups [load_groups $inst]
+    if {[llength $groups] == 1 && $groups ne "*"} {
+      [$::block findGroup $groups] addInst $inst
+      dict incr added $groups
+    }
+  }
+  dict for {name count} $added {
+    puts "group $name: $count cells of logic"
+  }
+}
+
 proc fence {name type box insts} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType $type
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region $name]
+  set count 0
   foreach inst $insts {
-    $group addInst $inst
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr count
+    }
   }
-  puts "fence $name: [llength $insts] cells"
+  puts "fence $name: $count cells"
 }
 
 # PIN CHANNELS
@@ -104,13 +232,38 @@ set halo [expr {round($top_sram_halo * $dbu)}]
 fence root EXCLUSIVE [list [expr {[[$root_west getBBox] xMax] + $halo}] [[$root_west getBBox] yMin] \
   [expr {[[$root_east getBBox] xMin] - $halo}] [[$root_east getBBox] yMax]] $root
 
+# PORT REGISTERS
+# Each SRAM's own write and address registers stand in a strip of the south
+# band channel right under the macro, outside its pin channel.
+set band_south [[$root_west getBBox] yMin]
+set band_north [[$root_west getBBox] yMax]
+set port_depth [expr {round($top_port_depth * $dbu)}]
+set port_top [expr {$band_south - $halo}]
+set port_bottom [expr {$port_top - $port_depth}]
+set port_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp "^$top_port_registers\\." [$inst getName]]} {
+    continue
+  }
+  set reached [cone_to_srams [output_nets [list $inst]]]
+  if {[llength $reached] > 0} {
+    dict lappend port_groups [[lindex $reached 0] getName] $inst
+  }
+}
+dict for {name insts} $port_groups {
+  set box [[$block findInst $name] getBBox]
+  fence port_[regsub {.*sram_([a-z]+[0-9]).*} $name {\1}] INCLUSIVE \
+    [list [expr {[$box xMin] - $halo}] $port_bottom [expr {[$box xMax] + $halo}] $port_top] $insts
+}
+if {[dict size $port_groups] == 0} {
+  set port_bottom $port_top
+}
+
 # LEAVES
 # Leaf p drives tiles 2p and 2p+1 and stands in the band channel beside them,
 # one tile wide over the middle of the pair, so that its nets run out to the
 # two tiles in both directions. Fenced over the whole pair, the registers
 # crowd the inner end of the channel, towards the root.
-set band_south [[$root_west getBBox] yMin]
-set band_north [[$root_west getBBox] yMax]
 set tile_halo [expr {round($top_tile_halo * $dbu)}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set first [$block findInst u_tile[expr {2 * $pair}]]
@@ -122,7 +275,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   if {[[$first getBBox] yMin] > $band_north} {
     set box [list $x1 [expr {$band_north + $halo}] $x2 [expr {[[$first getBBox] yMin] - $tile_halo}]]
   } else {
-    set box [list $x1 [expr {[[$first getBBox] yMax] + $tile_halo}] $x2 [expr {$band_south - $halo}]]
+    set box [list $x1 [expr {[[$first getBBox] yMax] + $tile_halo}] $x2 $port_bottom]
   }
   set leaf {}
   foreach inst [$block getInsts] {
@@ -134,16 +287,18 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # CENTRAL GAPS
-# Every wire between the south strip and the band that does not climb over
-# a tile on M7 passes the southern central gap, so both gaps are kept thin.
-set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set gaps {}
-foreach row {south north} {
-  set west_edge 0
-  set east_edge [[$block getDieArea] xMax]
-  foreach inst [$block getInsts] {
+# The southern gap holds the operand path from the stream ports to the
+# write registers, and the drain beside the result ports. The northern one
+# holds the row exponent store, the sequencer and the rest of the feeder
+# under the keep-out, next to the root column.
+proc gap_box {row} {
+  set die [$::block getDieArea]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set west_edge [$die xMin]
+  set east_edge [$die xMax]
+  foreach inst [$::block getInsts] {
     set box [$inst getBBox]
-    if {[[$inst getMaster] getName] ne $top_tile_cell || ([$box yMin] > $band_north) != ($row eq "north")} {
+    if {[[$inst getMaster] getName] ne $::top_tile_cell || ([$box yMin] > $::band_north) != ($row eq "north")} {
       continue
     }
     if {[$box xMax] < $centre} {
@@ -151,16 +306,54 @@ foreach row {south north} {
     } else {
       set east_edge [expr {min($east_edge, [$box xMin])}]
     }
-    set row_box [list [$box yMin] [$box yMax]]
   }
-  lassign $row_box y1 y2
-  dict set gaps $row [list $west_edge $y1 $east_edge $y2]
-  create_blockage -region [lmap value [dict get $gaps $row] {expr {double($value) / $dbu}}] \
-    -max_density $top_gap_density
+  return [list [expr {$west_edge + $::tile_halo}] [expr {$east_edge - $::tile_halo}]]
+}
+
+proc unit_registers {units} {
+  set insts {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[lsearch -exact $units [lindex [split $name .] 0]] >= 0 && ![regexp "^$::top_port_registers\\." $name]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+lassign [gap_box south] x1 x2
+fence stream INCLUSIVE [list $x1 [[$block getDieArea] yMin] $x2 $port_bottom] [unit_registers $top_stream_units]
+
+lassign [gap_box north] x1 x2
+set keepout_bottom [expr {[[$block getDieArea] yMax] - round($top_keepout_size * $dbu)}]
+fence store INCLUSIVE [list $x1 [expr {$band_north + $halo}] $x2 $keepout_bottom] [unit_registers $top_store_units]
+
+add_group_logic
+
+# GAP MOUTHS
+# The east-west wires between the southern gap and the band channel all
+# turn at the gap's two upper corners, where the router overflowed on M2,
+# so the cells there are thinned out during global placement.
+lassign [gap_box south] x1 x2
+set mouth [expr {round($top_mouth_size * $dbu)}]
+set tile_top [[[$block findInst u_tile3] getBBox] yMax]
+foreach {left right} [list $x1 [expr {$x1 + $mouth}] [expr {$x2 - $mouth}] $x2] {
+  create_blockage -region [lmap value [list $left [expr {$tile_top - $mouth}] $right $port_bottom] {
+    expr {double($value) / $dbu}
+  }] -max_density $top_mouth_density
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $top_place_density
+# The netlist is left as it is here: repair buffers join no group, and the
+# placer would push every buffer of a fenced net out of its boxes. Eight
+# threads while the machine has room for them.
+set load [lindex [split [string trim [exec cat /proc/loadavg]]] 0]
+if {$load < 8} {
+  set_thread_count 8
+}
+global_placement -timing_driven -routability_driven -density $top_place_density \
+  -keep_resize_below_overflow 0
+set_thread_count 4
 
 # The density caps served the placer alone. Taps under them would fail the
 # placement check, so they go now.
@@ -170,25 +363,58 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# The gaps, leaves, port registers and APB served the placer alone. Only the
+# pin channels and the root column stay fenced, so that no repair or hold
+# buffer lands there.
+foreach region [$block getRegions] {
+  if {[regexp {^(channel_|root$)} [$region getName]]} {
+    continue
+  }
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# SCAN CHAINS
+stitch_top_chains $top_scan_chains $top_apb_scan_chain
+
 # PINS
 source flow/top_pins.tcl
 
-# ELECTRICAL REPAIR
+# REPAIR
+# Slew and load keep a fifth of their limits in hand for the detours of
+# routing, since the long nets between the gaps, the leaves and the port
+# strips are sized here on estimates.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+# The scaler's product stage is about 900 ps of logic with little wire, so
+# repair aims 20 ps past the clock to land on it.
+repair_timing -setup -setup_margin 20
 
 # DETAILED PLACEMENT
 detailed_placement
 improve_placement
 optimize_mirroring
+
+# Legalization moves the buffers that repair put into the pin channels and
+# the root column out of them, some far, so setup is repaired once more.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20
+detailed_placement
 check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
 source flow/timing_report.tcl
 timing_report $build/reports place
+scan_enable_report $build/reports/place.scan_en.rpt
 
 write_db $build/place.odb
 write_def $build/place.def

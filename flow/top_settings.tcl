@@ -10,13 +10,14 @@ set top_root_width 15.0
 set top_band_order {cw x b root b x ce}
 set top_tile_halo 1.0
 set top_tile_channel 12.0
-set top_central_gap 48.0
+set top_central_gap 48.0           ;# least width of a central gap; the pairs stand at the die edges
 set top_band_channel 14.0          ;# least height between a tile row and the band
-set top_south_strip 12.0           ;# least height below the south tiles
+set top_south_channel_share 0.6    ;# of the height above the least two channels
 set top_row_min_width 5.0
 set top_keepout_size 40.0
 set top_keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 set top_keepout_guard 0.5
+set top_apb_width 36.0             ;# west end of the south band channel
 
 # PINS
 set top_south_ports {clk rst_n op_* res_*}
@@ -25,8 +26,23 @@ set top_pin_layers {M4 M5}
 
 # PLACEMENT
 set top_place_density 0.70
-set top_gap_density 40             ;# percent, in the two central gaps
+set top_stream_units {u_ingress u_prescale u_writer u_drain}
+set top_store_units {u_exp_store u_seq u_feeder}
+set top_port_registers {u_writer\.g_port\\?\[[0-9]+\\?\]}  ;# names keep the escapes of the netlist
+set top_port_depth 10.0            ;# south band channel strip under the macros for their port registers
+set top_mouth_size 30.0            ;# upper corners of the southern gap
+set top_mouth_density 30           ;# percent
+
+# SCAN
+set top_scan_chains {16 17 18}     ;# clk; chains 0 to 15 run through the tiles
+set top_apb_scan_chain 19
 
 # ROUTING
 set top_signal_layers M2-M7
 set top_supply_layers {M8 M9}
+set top_layer_adjustments {M2 0.25 M3 0.1 M4 0 M5 0 M6 0 M7 0}
+
+set build build/capella_ssd
+if {[info exists ::env(TOP_BUILD)]} {
+  set build $::env(TOP_BUILD)
+}

@@ -6,3 +6,15 @@ tile_first_route,2026-12-21,ssd_tile,cts,30.3,0.0,6.9,,,4839,26529,chains by clo
 tile_first_route,2026-12-21,ssd_tile,groute,31.0,0.0,7.7,0,,4867,26909,380 hold cells more
 tile_first_route,2026-12-21,ssd_tile,route,37.3,0.0,9.2,0,0,4896,27283,extracted; 374 hold cells more and 2114 in all; 74.1% full
 tile_first_route,2026-12-21,ssd_tile,signoff,45.0,0.0,8.2,,0,4865,27283,SIGNOFF FAIL on gatesim from all ones only (assertion in the top's SRAM writer)
+top_floorplan,2026-12-21,capella_ssd,place,-1354.0,-7369542.8,-8.4,119393,,15974,118085,first placement; prescale spread over the die; 66.3% full
+top_floorplan,2026-12-21,capella_ssd,place,-2708.5,-1509820.2,-3.3,,,13629,98508,tile pairs at the die edges and register-only fences; global route stopped over 1e6 tracks
+top_floorplan,2026-12-21,capella_ssd,place,17.7,0.0,-8.4,295,,14001,86757,logic joins its fence; regions for global placement only; global route -73.6 ps; 63.1% full
+top_floorplan,2026-12-21,capella_ssd,place,-2.6,-4.7,-8.4,704,,14379,90987,port registers under their macros; global route -612.7 ps; 63.5% full
+top_floorplan,2026-12-21,capella_ssd,place,-0.1,-0.1,-8.3,424,,14333,90546,repair margins of 20%; global route -614.4 ps; 63.4% full
+top_floorplan,2026-12-21,capella_ssd,place,-71.8,-90.3,-8.3,,,,,new SDC; legalization moved repair buffers out of the root column
+top_floorplan,2026-12-21,capella_ssd,place,19.6,0.0,-8.3,1423,,14303,89768,setup repair after legalization; global route -606.5 ps; 63.4% full
+top_floorplan,2026-12-21,capella_ssd,place,-41.0,-714.0,-9.9,983,,14913,94592,placement wires estimated as M2; global route -534.1 ps; 63.9% full
+top_floorplan,2026-12-21,capella_ssd,place,-20.5,-63.3,-8.4,935,,14246,90654,density caps at the southern gap's corners; global route -528.1 ps; 63.3% full
+top_floorplan,2026-12-21,capella_ssd,place,-33.0,-425.6,-8.4,500,,14310,90170,density caps of 30 um at 30%; global route -446.0 ps; 63.3% full
+top_floorplan,2026-12-21,capella_ssd,place,-51.8,-565.1,-8.4,52,,14210,89697,south band channel 34.02 um and north 27.56 um; global route -296.0 ps; 63.2% full
+top_floorplan,2026-12-21,capella_ssd,place,-4.3,-4.3,-8.4,52,,14305,90980,setup repair aims 20 ps past the clock; only scan_en into u_tile5 misses; global route -280.4 ps; 63.3% full

@@ -3,12 +3,30 @@ design = "designs/capella_ssd.json"
 
 [files]
 synth = "build/capella_ssd/synth.v"
-odb = "build/capella_ssd/final.odb"
+def = "build/capella_ssd/final.def"   # OpenROAD cannot read the router's own database
 gds = "build/capella_ssd/final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
+
+# The tile is hardened separately and simulated as its RTL. Its flow writes
+# SS and FF views only, so the typical corner reads the SS view, which errs
+# slow.
+[[macro]]
+name = "ssd_tile"
+lef = "build/ssd_tile/views/ssd_tile.lef"
+gds = "build/ssd_tile/final.gds"
+lib = { slow = "build/ssd_tile/views/ssd_tile_ss.lib", typical = "build/ssd_tile/views/ssd_tile_ss.lib", fast = "build/ssd_tile/views/ssd_tile_ff.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/capella_ssd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/capella_ssd.shift.sdc"]
 
 # SCAN
 [[inserted]]
@@ -16,3 +34,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into twenty chains after placement, sixteen of them inside the tiles. The RTL ties the scan outputs low and uses scan_en only at the clock gates."
+
+# PORT BUDGETS
+# Every input is driven by a BUFx4 and every output carries 10 fF, as the
+# SDC says.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan_en is static in functional mode, and scan data moves only in shift
+# mode, so in functional mode the scan ports take a nominal 100 ps outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# Scan shift at 100 MHz keeps the functional budgets of the stream and APB
+# ports, and gives the scan ports those of the stream.
+[[timing.port]]
+name = "op_t*"
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "res_t*"
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.380]

@@ -50,7 +50,7 @@ function-tile:
 	signoff run signoff/ssd_tile.toml -j 4 --only lock,design,bench --out build/signoff/ci_ssd_tile
 
 function-top:
-	signoff run signoff/capella_ssd.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_capella_ssd
+	signoff run signoff/capella_ssd.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci_capella_ssd
 
 # FLOW CHECKS
 # Placed timing must meet unless signoff/pending lists the level's slack.
@@ -131,10 +131,106 @@ xcheck: $(XCHECK_SOURCES) | build/.exists
 	  echo "random start $$seed: BENCH PASS"; \
 	done
 
+
+# PROJECT FIGURES
+# Stage balance, SLVT share, tile fanout, flat timing, utilization and clock
+# figures, none of which sign-off measures. Each run prints its figure and
+# fails on a missing or unreadable input. The tile is read from its sign-off
+# run, whose netlist and parasitics match its final layout.
+CHECK_STA := sta -threads 4 -no_splash -exit
+CHECK_SIGNOFF_TILE ?= build/signoff/ssd_tile
+CHECK_TILE_NETLIST ?= $(CHECK_SIGNOFF_TILE)/layout/final.v
+CHECK_TILE_SPEF ?= $(CHECK_SIGNOFF_TILE)/parasitics
+CHECK_TILE_DEF ?= $(TILE)/final.def
+CHECK_TILE_FINAL ?= $(TILE)/final.v
+CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_LEF)
+CHECK_KIND_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_2*.lib*))
+
+# The top is read from its latest layout, placed now and routed later.
+TOP_LATEST_DEF = $(firstword $(wildcard $(TOP)/final.def $(TOP)/cts.def $(TOP)/place.def))
+TOP_LATEST_DB = $(firstword $(wildcard $(TOP)/final.odb $(TOP)/cts.odb $(TOP)/place.odb))
+
+.PHONY: balance-tile slvt fanout-top flat-timing figures
+
+balance-tile:
+	mkdir -p build/checks_balance
+	CHECK_NETLIST=$(CHECK_TILE_NETLIST) CHECK_SPEF=$(CHECK_TILE_SPEF)/SS.spef CHECK_SDC=$(TILE_FUNC_SDC) \
+	  $(CHECK_STA) flow/checks/stage_balance.tcl 2>&1 | tee build/checks_balance/balance.log
+
+slvt:
+	test -n "$(TOP_LATEST_DEF)" || { echo "no layout of the top in $(TOP)"; exit 1; }
+	mkdir -p build/checks_slvt
+	python3 flow/checks/slvt_share.py --level ssd_tile=$(CHECK_TILE_FINAL) --level capella_ssd=$(TOP_LATEST_DEF) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) 2>&1 | tee build/checks_slvt/slvt.log
+
+fanout-top:
+	test -n "$(TOP_LATEST_DEF)" || { echo "no layout of the top in $(TOP)"; exit 1; }
+	mkdir -p build/checks_fanout
+	python3 flow/checks/tile_fanout.py $(TOP_LATEST_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+	  $(addprefix --liberty ,$(CHECK_KIND_LIBS)) 2>&1 | tee build/checks_fanout/fanout.log
+
+figures:
+	test -n "$(TOP_LATEST_DEF)" || { echo "no layout of the top in $(TOP)"; exit 1; }
+	mkdir -p build/checks_figures
+	python3 flow/checks/utilization.py --tile $(CHECK_TILE_DEF) --top $(TOP_LATEST_DEF) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --tile-target $(TILE_UTILIZATION) 2>&1 | tee build/checks_figures/utilization.log
+	for corner in ss ff; do \
+	  CHECK_CORNER=$$corner CHECK_NETLIST=$(CHECK_TILE_NETLIST) CHECK_SPEF=$(CHECK_TILE_SPEF)/$${corner^^}.spef \
+	    CHECK_SDC=$(TILE_FUNC_SDC) $(CHECK_STA) flow/checks/clock_figures.tcl 2>&1 \
+	    | tee build/checks_figures/clock_$$corner.log || exit 1; \
+	done
+
+# FLAT TIMING
+# The top's netlist is linked with eight copies of the tile's, one session for
+# each corner and mode. Until the top is routed, TOP_SPEF_SS and TOP_SPEF_FF
+# stay empty: the runs then time the placed top without parasitics and fail.
+TOP_SPEF_SS ?=
+TOP_SPEF_FF ?=
+FLAT := build/checks_flat
+
+# The top's database is read as it stands and is no prerequisite, so that
+# these runs never start the top's flow.
+flat-timing:
+	test -n "$(TOP_LATEST_DB)" || { echo "no database of the top in $(TOP)"; exit 1; }
+	mkdir -p $(FLAT)
+	NETLIST_DB=$(TOP_LATEST_DB) NETLIST_FILE=$(FLAT)/capella_ssd.v \
+	  $(call pnr,flow/write_netlist.tcl,$(FLAT)/netlist.log) > /dev/null
+	echo "top netlist written from $(TOP_LATEST_DB)"
+	status=0; \
+	for run in "ss func $(TOP_SPEF_SS)" "ff func $(TOP_SPEF_FF)" "ss shift $(TOP_SPEF_SS)" "ff shift $(TOP_SPEF_FF)"; do \
+	  set -- $$run; \
+	  CHECK_CORNER=$$1 CHECK_MODE=$$2 CHECK_TOP_SPEF=$$3 CHECK_TOP_NETLIST=$(FLAT)/capella_ssd.v \
+	    CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TILE_SPEF=$(CHECK_TILE_SPEF)/$${1^^}.spef SRAM_LIB=$(SRAM_LIB) \
+	    $(CHECK_STA) flow/checks/flat_timing.tcl > $(FLAT)/$$1_$$2.log 2>&1 || status=1; \
+	  grep -E '^(top |tile |constraints|corner|ss |ff |PASS|FAIL|Error)' $(FLAT)/$$1_$$2.log; \
+	done; \
+	exit $$status
+
 # ALL
+# CI runs the function checks, the tile flow to its views, the top flow
+# through placement and the checks that need no sign-off run. The stage
+# balance, the clock figures and flat timing read the sign-off runs of both
+# levels, so they follow them in make signoff. Until the top is routed the
+# fanout rule is judged on its placement and flat timing has no top
+# parasitics, so it fails there.
 CHECKS := model-test bench-tile bench-prescale bench-apb latency latency-lanes4 \
-          function-tile function-top tile-early top-early slack-check tile-equiv top-equiv flow-check \
-          scan-tile scan-top xcheck
+          function-tile function-top tile tile-early top-early slack-check tile-equiv top-equiv \
+          flow-check scan-tile scan-top xcheck slvt fanout-top
 
 test:
 	tests/run_checks.sh $(CHECKS)
+
+SIGNOFF_CHECKS := signoff-tile signoff-top balance-tile figures flat-timing latency latency-lanes4 \
+                  scan-tile scan-top xcheck slvt fanout-top
+
+.PHONY: signoff signoff-tile signoff-top
+
+signoff-tile: tile
+	signoff run signoff/ssd_tile.toml -j 8
+
+signoff-top: top-place
+	signoff run signoff/capella_ssd.toml -j 8
+
+signoff:
+	tests/run_checks.sh $(SIGNOFF_CHECKS)
