@@ -154,8 +154,9 @@ top    drain                 reads the tile output buffers in row order, result
                              stream master
 top    row_exponent_store    e_B and e_X of every row, and the 16 sub-block scales
 top    apb_regs              APB slave and registers on ``apb_clk``, crossings
-top    ssd_sram, clock_gate, wrappers for the SRAM macro, the ICG cell, the
-       sync_bit, reset_sync  synchronizer and the reset synchronizer
+top    ssd_sram              wrapper of the SRAM macro
+top    clock_gate            wrapper of the ICG cell
+top    sync_bit, reset_sync  wrappers of the synchronizer and the reset synchronizer
 tile   tile_control          slot, row and group sequencing from the broadcast
 tile   c_row                 active and shadow C rows, e_C
 tile   score_lane,           score multipliers, alignment, adder tree, slice
@@ -481,15 +482,15 @@ Placement regions
    port strip (twelve)    the macro's port registers                     inclusive
                           (``u_writer.g_port[m]``), 10 um of the south
                           band channel under the macro
-   leaf (four)            the leaf's registers, one tile wide over the    inclusive
+   leaf (four)            the leaf's registers, one tile wide over the   inclusive
                           middle of its pair, in the band channel (in
                           the south below the port strips)
    stream                 ingress, prescale, the writer's core and the   inclusive
                           drain: the southern central gap up to the
                           port strips
    store                  row exponent store, sequencer and the rest of  inclusive
-                          the feeder: the northern central gap below the
-                          keep-out
+                          the feeder: the northern central gap below
+                          the keep-out
    APB                    ``u_apb``, the west 36 um of the south band    inclusive
                           channel
    =====================  =============================================  ==========

@@ -7,7 +7,11 @@ read_lef $::env(TILE_LEF)
 read_def $::env(LAYOUT_DEF)
 
 # Cells, macros and pins: the supply straps and signal wires would cover them.
-save_image -width 2000 \
+set width 2000
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set width $::env(LAYOUT_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \

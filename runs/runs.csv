@@ -18,3 +18,4 @@ top_floorplan,2026-12-21,capella_ssd,place,-20.5,-63.3,-8.4,935,,14246,90654,den
 top_floorplan,2026-12-21,capella_ssd,place,-33.0,-425.6,-8.4,500,,14310,90170,density caps of 30 um at 30%; global route -446.0 ps; 63.3% full
 top_floorplan,2026-12-21,capella_ssd,place,-51.8,-565.1,-8.4,52,,14210,89697,south band channel 34.02 um and north 27.56 um; global route -296.0 ps; 63.2% full
 top_floorplan,2026-12-21,capella_ssd,place,-4.3,-4.3,-8.4,52,,14305,90980,setup repair aims 20 ps past the clock; only scan_en into u_tile5 misses; global route -280.4 ps; 63.3% full
+tile_signoff,2026-12-21,ssd_tile,signoff,45.0,0.0,8.2,,0,4865,27283,SIGNOFF PASS: 27 checks passed after the SRAM writer's overflow checks left the RTL

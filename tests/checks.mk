@@ -234,3 +234,13 @@ signoff-top: top-place
 
 signoff:
 	tests/run_checks.sh $(SIGNOFF_CHECKS)
+
+# README PICTURE
+# The small picture of the placed top that the README shows. The placer's
+# picture is drawn large, because small cells vanish below about 2000 pixels,
+# and is then scaled down.
+.PHONY: doc-images
+
+doc-images: $(TOP)/place.png
+	mkdir -p doc/images
+	convert $< -resize 800x doc/images/capella_ssd_place.png

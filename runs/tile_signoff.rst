@@ -1,0 +1,43 @@
+Tile sign-off
+=============
+
+This was the whole sign-off run of ``ssd_tile`` on the layout of the run
+``tile_first_route``, after one RTL change. The earlier whole run had failed
+gate-level simulation in all 16 items: from an all-ones start, the SRAM
+writer's overflow assertions fired at time 0, before any reset had acted,
+because the top's synchronized reset and the writer's hold flags both
+started at one. The tile is tested where it stands, inside the top's RTL, so
+the top's assertions ran in the tile's gate-level runs too.
+
+The overflow checks moved from the RTL into the prescale unit testbench,
+which watches the same signals after reset, and the writer's RTL no longer
+holds a block guarded by a synthesis define. Gate-level simulation alone
+then passed 16 of 16 items, and the whole run gave:
+
+::
+
+   PASS  slack        30 of 30 items passed, 500 s
+   PASS  routing      5 of 5 items passed, 618 s
+   PASS  gatesim      16 of 16 items passed, 1626 s
+   PASS  drc          3 of 3 items passed, 1639 s
+   PASS  ir           2 of 2 items passed, 1645 s
+   PASS  mutants      2 of 2 items passed, 1755 s
+   SIGNOFF PASS ssd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+==========================  ==============  ================
+figure                      first run       this run
+==========================  ==============  ================
+verdict                     SIGNOFF FAIL    SIGNOFF PASS
+gatesim items passed        0 of 16         16 of 16
+setup slack at SS           +45.0 ps        +45.0 ps
+hold slack at FF            +8.2 ps         +8.2 ps
+IR drop                     0.30%           0.30%
+lines and branches covered  not recorded    100% and 100%
+mutants caught              not recorded    90% and 80%
+==========================  ==============  ================
+
+Not covered by this run: the top level, which has its own run still to
+come, and flat timing across both levels. The drc check reads the kit's
+deck as the sign-off command runs it. The RTL is not frozen, so a later RTL
+change at the top needs this run again, because the tile's bench and
+gate-level runs include the top's RTL.
