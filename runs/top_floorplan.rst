@@ -154,3 +154,15 @@ What was not run
 * The tile's flow writes SS and FF views only. Sign-off's typical corner
   reads the SS view, so the SDC derates the tile by 10% each way, as for a
   typical-only view. A typical view from the tile's flow would remove that.
+
+Pictures
+--------
+
+``doc/images/capella_ssd_place.png`` is the placement of run 11, and
+``doc/images/capella_ssd_congestion.png`` its congestion map, from the
+one-pass global route that draws the map. That route reads hotter than the
+flow's own global route (52 tracks of overflow), so the map shows where the
+demand lies rather than where the router fails. The hot rows are the band
+channels beside the port strips and the band itself on M6.
+``doc/images/ssd_tile_place.png`` is the placed tile, pins on its north
+edge. ``make doc-images`` redraws all three from the latest layouts.

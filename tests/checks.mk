@@ -241,6 +241,8 @@ signoff:
 # and is then scaled down.
 .PHONY: doc-images
 
-doc-images: $(TOP)/place.png
+doc-images: $(TOP)/place.png $(TOP)/congestion.png $(TILE)/place.png
 	mkdir -p doc/images
-	convert $< -resize 800x doc/images/capella_ssd_place.png
+	convert $(TOP)/place.png -resize 800x doc/images/capella_ssd_place.png
+	convert $(TOP)/congestion.png -resize 800x doc/images/capella_ssd_congestion.png
+	convert $(TILE)/place.png -resize 500x doc/images/ssd_tile_place.png
