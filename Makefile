@@ -225,7 +225,7 @@ top-congestion: $(TOP)/congestion.png
 top-image: $(TOP)/place.png
 top-check: $(TOP)/check_floorplan.log
 
-$(TOP)/floorplan.stamp: FORCE | build/.exists
+$(TOP)/floorplan.stamp: FORCE | build/.exists $(TOP)/synth.v
 	$(call stamp,$(TOP)/synth.v $(TILE_LEF) $(TILE_LIB) $(TOP_FUNC_SDC) flow/libraries.tcl flow/top_libraries.tcl flow/top_settings.tcl flow/top_floorplan.tcl flow/top_pins.tcl flow/scan_swap.tcl tools/tools.mk,$(DONT_USE))
 
 # The tile's views come from the tile flow: their content is in the stamp,
@@ -270,6 +270,44 @@ $(TOP)/check_floorplan.log: $(TOP)/place.odb flow/check_floorplan.py flow/top_se
 
 top-early: $(TOP)/place.odb
 	signoff run signoff/capella_ssd.toml -j 4 --early $(TOP)/place.def --out build/signoff/capella_ssd.early
+
+# TOP CLOCK TREE AND ROUTING
+# SRAM clock pins come off the macro tree and take their clock early, and
+# each tile clock pin is driven early by the tile's insertion delay at SS.
+TOP_SRAM_CLOCK_EARLY := 100
+TOP_TILE_INSERTION_SS := 150.8
+TOP_SETUP_MARGIN := 20
+TOP_HOLD_MARGIN := 5
+TOP_FF_TILE_LIB := $(TILE)/views/ssd_tile_ff.lib
+
+export TOP_SRAM_CLOCK_EARLY TOP_TILE_INSERTION_SS TOP_SETUP_MARGIN TOP_HOLD_MARGIN
+
+.PHONY: top-cts top-groute-tree top-route
+
+top-cts: $(TOP)/cts.odb
+top-groute-tree: $(TOP)/cts_groute.odb
+top-route: $(TOP)/final.odb
+
+$(TOP)/cts.stamp: FORCE | $(TOP)/place.odb
+	$(call stamp,$(TOP)/place.odb $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_cts.tcl flow/top_clock_taps.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SRAM_CLOCK_EARLY) $(TOP_TILE_INSERTION_SS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/place.odb
+	$(call pnr,flow/top_cts.tcl,$(TOP)/logs/cts.log)
+	cat $(TOP)/reports/cts.early.rpt $(TOP)/reports/cts.corners.rpt $(TOP)/reports/cts.latency.rpt
+
+$(TOP)/cts_groute.stamp: FORCE | $(TOP)/cts.odb
+	$(call stamp,$(TOP)/cts.odb $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_route.tcl flow/top_clock_taps.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+
+$(TOP)/cts_groute.odb: $(TOP)/cts_groute.stamp $(TOP)/cts.odb
+	ROUTE_STEP=global $(call pnr,flow/top_route.tcl,$(TOP)/logs/cts_groute.log)
+	cat $(TOP)/reports/cts_groute.corners.rpt
+
+$(TOP)/route.stamp: FORCE | $(TOP)/cts_groute.odb
+	$(call stamp,$(TOP)/cts_groute.odb $(TOP)/cts_groute.guide $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_route.tcl flow/top_clock_taps.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+
+$(TOP)/final.odb: $(TOP)/route.stamp $(TOP)/cts_groute.odb
+	ROUTE_STEP=detailed $(call pnr,flow/top_route.tcl,$(TOP)/logs/route.log)
+	cat $(TOP)/reports/route.rpt $(TOP)/reports/route.corners.rpt
 
 # TESTS
 .PHONY: clean-tile FORCE
