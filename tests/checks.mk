@@ -9,7 +9,7 @@ APB_BENCH_SOURCES := rtl/capella_pkg.sv rtl/sync_bit.sv rtl/reset_sync.sv rtl/cl
 PRESCALE_BENCH_SOURCES := $(shell cat tb/prescale_tb.f)
 
 .PHONY: test model-test bench-tile bench-prescale bench-apb function-tile function-top \
-        flow-check slack-check
+        slack-check
 
 build/bench/%/sim: | build/.exists
 	mkdir -p $(@D)
@@ -57,9 +57,6 @@ function-top:
 slack-check: tile-place top-place
 	python3 flow/check_slack.py build/ssd_tile/reports/place.wns.rpt ssd_tile
 	python3 flow/check_slack.py build/capella_ssd/reports/place.wns.rpt capella_ssd
-
-flow-check: top-place
-	python3 flow/check_floorplan.py
 
 # SCAN SHIFT AND RESET X-CHECK
 # Simulations of our own beside sign-off. Every scan chain is flushed in the
@@ -216,7 +213,7 @@ flat-timing:
 # parasitics, so it fails there.
 CHECKS := model-test bench-tile bench-prescale bench-apb latency latency-lanes4 \
           function-tile function-top tile tile-early top-early slack-check tile-equiv top-equiv \
-          flow-check scan-tile scan-top xcheck slvt fanout-top
+          top-check scan-tile scan-top xcheck slvt fanout-top
 
 test:
 	tests/run_checks.sh $(CHECKS)
