@@ -19,3 +19,6 @@ top_floorplan,2026-12-21,capella_ssd,place,-33.0,-425.6,-8.4,500,,14310,90170,de
 top_floorplan,2026-12-21,capella_ssd,place,-51.8,-565.1,-8.4,52,,14210,89697,south band channel 34.02 um and north 27.56 um; global route -296.0 ps; 63.2% full
 top_floorplan,2026-12-21,capella_ssd,place,-4.3,-4.3,-8.4,52,,14305,90980,setup repair aims 20 ps past the clock; only scan_en into u_tile5 misses; global route -280.4 ps; 63.3% full
 tile_signoff,2026-12-21,ssd_tile,signoff,45.0,0.0,8.2,,0,4865,27283,SIGNOFF PASS: 27 checks passed after the SRAM writer's overflow checks left the RTL
+top_first_route,2026-12-21,capella_ssd,cts,-50.0,-725.5,5.5,,,15944,105704,SRAMs 82 to 114 ps and tiles 137 to 171 ps early at SS; setup at SS and hold at FF in one session; 11459 hold cells
+top_first_route,2026-12-21,capella_ssd,groute,-190.0,-5107.7,8.5,153,,16917,116008,beat buses to the port strips; clock mean 504 ps at SS after routing; 8504 hold cells more; detailed route not run
+top_first_route,2026-12-21,capella_ssd,groute,-142.0,-5126.4,5.1,153,,16919,116586,SRAM and tile buffers moved to new taps on the routed estimate; 8917 hold cells more; 54 slew misses; detailed route not run

@@ -1,0 +1,94 @@
+source flow/top_corners.tcl
+read_db $build/place.odb
+read_sdc $::env(TOP_FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $top_signal_layers -clock $top_signal_layers
+source $::env(PNR_HOOKS)
+source $::env(PNR_TOP_HOOKS)
+source flow/timing_report.tcl
+source flow/tile_corner_report.tcl
+source flow/top_clock_taps.tcl
+source flow/top_scan_order.tcl
+
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS OFF THE TREE
+# The tree builder would balance the SRAMs and tiles on one macro tree of
+# its own. Both are hung on the finished tree instead, each at the arrival
+# that it needs.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list $top_sram_cell $top_tile_cell]} {
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# CLOCK TREES
+# Clock wires are estimated as M5, which carries the tree.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  {*}$cts_tool_options {*}$top_cts_options
+estimate_parasitics -placement
+
+# EARLY TAPS
+# Each SRAM pair and each tile takes its own buffer, fed from the branch of
+# the tree nearest to it whose arrival at SS lies closest to its aim.
+set top_tap_buffer BUFx8_ASAP7_75t_L
+set top_tap_buffer_delay 60.0      ;# ps at SS, first guess of buffer and wire
+set top_tap_rounds 4
+set top_tap_reach 60.0             ;# um
+set top_tap_tolerance 6.0          ;# ps
+set ::clock_tree_built 1
+set mean_ss [mean_clock_arrival clk ss]
+set taps [clock_taps clk ss]
+foreach {west east} [sram_pairs] {
+  hang_on_tree $taps [list $west $east] [expr {$mean_ss - $::env(TOP_SRAM_CLOCK_EARLY)}] sram_clk_[pair_name $west]
+}
+foreach tile [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $top_tile_cell ? [$inst getName] : [continue]}
+}]] {
+  hang_on_tree $taps [list [$block findInst $tile]] [expr {$mean_ss - $::env(TOP_TILE_INSERTION_SS)}] tile_clk_$tile
+}
+detailed_placement
+
+# The tree is kept from here on. Repair would otherwise move the registers'
+# mean arrival away from the early pins, which stay where they were hung.
+keep_clock_tree
+estimate_parasitics -placement
+early_pin_report $build/reports/cts_tree.early.rpt
+
+# SCAN ORDER BY CLOCK LEAF
+order_top_chains_by_leaf [concat $top_scan_chains $top_apb_scan_chain]
+
+# PORT BUDGETS BEHIND THE TREE
+read_sdc $::env(TOP_FUNC_SDC)
+
+# SETUP AT SS, HOLD AT FF AND SS
+estimate_parasitics -placement
+corner_report $build/reports/cts_tree.corners.rpt
+hold_units_report $build/reports/cts_tree.hold_units.rpt ff $::env(TOP_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+set hold_cells [expr {[llength [$block getInsts]] - $before}]
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $build/reports/cts.latency.rpt w]
+foreach corner {ss ff} {
+  puts $report [format "%-4s mean clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+puts $report "hold cells $hold_cells"
+close $report
+report_clock_skew -digits 1 > $build/reports/cts.skew.rpt
+report_clock_latency -digits 1 >> $build/reports/cts.skew.rpt
+early_pin_report $build/reports/cts.early.rpt
+timing_report $build/reports cts
+corner_report $build/reports/cts.corners.rpt
+
+write_db $build/cts.odb
+write_def $build/cts.def

@@ -1,0 +1,121 @@
+source flow/top_corners.tcl
+set step $::env(ROUTE_STEP)
+read_db [expr {$step eq "global" ? "$build/cts.odb" : "$build/cts_groute.odb"}]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+source $::env(PNR_HOOKS)
+source $::env(PNR_TOP_HOOKS)
+source flow/timing_report.tcl
+source flow/tile_corner_report.tcl
+source flow/top_clock_taps.tcl
+
+set block [ord::get_db_block]
+
+# ROUTING LAYERS
+# Signals and clocks stay on M2 to M7. M8 and M9 carry the supplies.
+set_routing_layers -signal $top_signal_layers -clock $top_signal_layers
+foreach {layer adjustment} $top_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+if {$step eq "global"} {
+  # GLOBAL ROUTE
+  # The route is kept even if it overflows, so that the report shows where.
+  global_route -allow_congestion -verbose \
+    -congestion_report_file $build/reports/cts_groute.congestion.rpt
+
+  # EARLY PINS ON ROUTED ESTIMATES
+  # The routed estimate of the clock differs from that of the tree step, so
+  # the SRAM and tile buffers are moved again to meet their aims.
+  estimate_parasitics -global_routing
+  set top_tap_reach 60.0
+  set top_tap_tolerance 10.0
+  set top_tap_buffer_delay 60.0
+  retune_early_taps $::env(TOP_SRAM_CLOCK_EARLY) $::env(TOP_TILE_INSERTION_SS)
+  estimate_parasitics -global_routing
+  early_pin_report $build/reports/cts_groute_first.early.rpt
+
+  # REPAIR ON ROUTED ESTIMATES
+  corner_report $build/reports/cts_groute_first.corners.rpt
+  hold_units_report $build/reports/cts_groute_first.hold_units.rpt ff $::env(TOP_HOLD_MARGIN)
+  repair_design
+  repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+  set before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+  set hold_cells [expr {[llength [$block getInsts]] - $before}]
+  detailed_placement
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/cts_groute.congestion.rpt
+
+  # REPORTS
+  estimate_parasitics -global_routing
+  set report [open $build/reports/cts_groute.latency.rpt w]
+  foreach corner {ss ff} {
+    puts $report [format "%-4s mean clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
+  }
+  puts $report "hold cells $hold_cells"
+  close $report
+  early_pin_report $build/reports/cts_groute.early.rpt
+  timing_report $build/reports cts_groute
+  corner_report $build/reports/cts_groute.corners.rpt
+
+  write_guides $build/cts_groute.guide
+  write_db $build/cts_groute.odb
+  write_def $build/cts_groute.def
+}
+
+if {$step eq "detailed"} {
+  # DETAILED ROUTE
+  read_guides $build/cts_groute.guide
+  set route_layers {-bottom_routing_layer M2 -top_routing_layer M7}
+  detailed_route {*}$route_layers -output_drc $build/reports/route.drc.rpt -verbose 1
+
+  # HOLD ON EXTRACTED WIRES
+  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
+  write_spef $build/route.spef
+  read_spef $build/route.spef
+  corner_report $build/reports/route_first.corners.rpt
+  global_route -start_incremental
+  set before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+  set hold_cells [expr {[llength [$block getInsts]] - $before}]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route {*}$route_layers -output_drc $build/reports/route.drc.rpt -verbose 1
+
+  # FILL
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  global_connect
+  check_placement -verbose
+
+  # FINAL DATABASE
+  # Written ahead of extraction, which drops the router's patches.
+  write_db $build/final.odb
+  write_def $build/final.def
+  write_verilog $build/final.v
+
+  # TIMING ON EXTRACTED WIRES
+  extract_parasitics -ext_model_file $rules
+  write_spef $build/final.spef
+  read_spef $build/final.spef
+  timing_report $build/reports route
+  corner_report $build/reports/route.corners.rpt
+  early_pin_report $build/reports/route.early.rpt
+
+  set drc [open $build/reports/route.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+  set report [open $build/reports/route.rpt w]
+  puts $report "router violations  $violations"
+  puts $report "hold cells         $hold_cells"
+  foreach corner {ss ff} {
+    puts $report [format "%-4s mean clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
+  }
+  close $report
+}
