@@ -23,10 +23,13 @@ The design is **not signed off**. State at the last commit on `main`:
 
 * `ssd_tile` gives **SIGNOFF PASS** in a whole run (27 checks passed, run
   `tile_signoff`).
-* `capella_ssd` is placed, not yet clock-tree built or routed, so it has no
-  whole sign-off run. Its early sign-off of the placed layout is SIGNOFF
+* `capella_ssd` is placed (setup -4.3 ps at SS with an ideal clock, run
+  `top_floorplan`), and its early sign-off of the placed layout is SIGNOFF
   PARTIAL (lock, placement and taps, SDC, constrained endpoints and
-  exceptions pass). `signoff/pending` lists the top's placed slack.
+  exceptions pass). A first clock tree and global route (run
+  `top_first_route`) reached -142 ps at SS with 153 tracks of overflow and
+  about 20,000 hold buffers, so the top is not detail-routed and has no
+  whole sign-off run. `signoff/pending` lists the top's placed slack.
 * The RTL is not frozen yet.
 
 Open work, in order: the top's clock tree and routing, its GDS and views,
@@ -46,7 +49,7 @@ and the table names it.
 | latency from the tile input register | at most 12 cycles, equal in all tiles | 11 in all eight tiles, both LANES | `make latency`, `make latency-lanes4` |
 | latency from the SRAM read | at most 16 cycles, equal in all tiles | 15 in all eight tiles, both LANES | same |
 | core clock, tile | 952 ps at SS, hold at FF, 5% OCV | setup +45.0 ps, hold +8.2 ps | run `tile_signoff` |
-| core clock, top | 952 ps at SS | placed, ideal clock: setup -4.3 ps (one scan_en endpoint), hold not judged yet | run `top_floorplan` |
+| core clock, top | 952 ps at SS, hold at FF | placed, ideal clock: setup -4.3 ps (one scan_en endpoint); after the tree and global route: setup -142 ps, hold +5.1 ps | runs `top_floorplan`, `top_first_route` |
 | static IR drop, tile | at most 1% | 0.30% at 10.6 mW | run `tile_signoff` |
 | static IR drop, top | at most 2% | not run | |
 | SLVT share | at most 25% at each level | 0% at both levels | `make slvt` |
@@ -79,6 +82,9 @@ Other targets:
 |---|---|
 | `make tile`, `make tile-route`, `make tile-gds`, `make tile-views` | tile flow stages, views for the top |
 | `make top-place` | top flow through placement |
+| `make top-cts`, `make top-groute-tree`, `make top-route` | top clock tree and routing (detailed routing not run yet) |
+| `make signoff` | whole sign-off runs of both levels and the project scripts that read them |
+| `make doc-images` | the pictures under doc/images from the latest layouts |
 | `make latency`, `make latency-lanes4` | latency testbench |
 | `make tile-equiv`, `make top-equiv` | equivalence of the last netlist against the RTL |
 
