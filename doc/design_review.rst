@@ -81,7 +81,10 @@ First review
      - serious
      - SRAM clock pins clocked early, tile clock pins driven early by the
        tile's insertion delay, hold buffers in the cell budget.
-     - hold report at FF after the clock tree; flat timing
+     - hold report at FF after the clock tree; flat timing. The tile met
+       hold at FF with 2,114 hold cells. The top's first tree needed about
+       20,000, most on scan and operand-input paths, so the case is still
+       open there (run ``top_first_route``).
    * - 11
      - The throughput goal holds only at LANES = 8.
      - minor
