@@ -289,7 +289,7 @@ top-groute-tree: $(TOP)/cts_groute.odb
 top-route: $(TOP)/final.odb
 
 $(TOP)/cts.stamp: FORCE | $(TOP)/place.odb
-	$(call stamp,$(TOP)/place.odb $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_cts.tcl flow/top_clock_taps.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SRAM_CLOCK_EARLY) $(TOP_TILE_INSERTION_SS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call stamp,$(TOP)/place.odb $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_cts.tcl flow/top_clock_taps.tcl flow/top_scan_order.tcl flow/tile_scan_order.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SRAM_CLOCK_EARLY) $(TOP_TILE_INSERTION_SS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/place.odb
 	$(call pnr,flow/top_cts.tcl,$(TOP)/logs/cts.log)
@@ -361,8 +361,9 @@ build/latency/latency.log build/latency_lanes4/latency.log: %/latency.log: %/obj
 
 # EQUIVALENCE
 # The last netlist of each level against its RTL, in functional mode. The
-# tile is proved from its routed database and the top from its synthesized
-# netlist, as far as its flow goes in this file.
+# tile is proved from its routed database. The top is proved from its
+# synthesized netlist: its placed netlist ended without an answer after 15
+# minutes (run top_floorplan, its record says more).
 include tools/equiv.mk
 
 SCAN_OUTPUTS := scan_out
@@ -371,6 +372,7 @@ TILE_EQUIV_STAGE := final
 TILE_EQUIV_NETLIST := $(TILE_EQUIV)/$(TILE_EQUIV_STAGE).v
 TILE_EQUIV_WALL := 900
 TOP_EQUIV := build/equiv_top
+TOP_EQUIV_STAGE := place
 TOP_EQUIV_NETLIST := $(TOP)/synth.v
 TOP_EQUIV_WALL := 1800
 
@@ -425,6 +427,10 @@ $(TOP_EQUIV)/in/reference.v: $(TOP_RTL) tools/equiv.mk | build/.exists
 	mkdir -p $(@D)
 	$(call equiv_reference,capella_ssd,$@,$(SCAN_OUTPUTS),ssd_tile,$(SS_LIBS) $(SRAM_LIB),$(TOP_RTL)) \
 	  > $(TOP_EQUIV)/reference.log 2>&1 || { tail -20 $(TOP_EQUIV)/reference.log; exit 1; }
+
+$(TOP_EQUIV)/$(TOP_EQUIV_STAGE).v: $(TOP)/$(TOP_EQUIV_STAGE).odb flow/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_FILE=$@ $(call pnr,flow/write_netlist.tcl,$(TOP_EQUIV)/netlist.log) > /dev/null
 
 $(TOP_EQUIV)/in/netlist.v: $(TOP_EQUIV_NETLIST) flow/remove_ports.py
 	mkdir -p $(@D)

@@ -166,3 +166,18 @@ demand lies rather than where the router fails. The hot rows are the band
 channels beside the port strips and the band itself on M6.
 ``doc/images/ssd_tile_place.png`` is the placed tile, pins on its north
 edge. ``make doc-images`` redraws all three from the latest layouts.
+
+Equivalence of the placed top
+-----------------------------
+
+The equivalence check of the placed top (``make top-equiv`` with
+``TOP_EQUIV_NETLIST`` set to the netlist written from ``place.odb``) ended
+after 15 minutes without an answer (exit 2): the checker found no relation
+between the registers and asked for the reset to be named, since the
+candidate might start in a state that the reference lacks. The synthesized
+top passes the same check in about a minute, and the routed tile, which has
+the same scan flops, in 14 s. The cause was not traced: the top's placed
+netlist differs from its synthesized one in the scan flops, the stitched
+chains, the reset synchronizers' place in no chain, and repair buffers. CI
+therefore proves the synthesized top, and the placed top's check is a
+listed miss.
