@@ -72,8 +72,10 @@ It runs the model tests, the unit testbenches, the latency testbench at
 LANES = 8 and 4, the sign-off function checks of both levels (lock, design,
 bench, and mutants at the top), the flow of both levels at full size through
 placement, early sign-off of both placed layouts, the placed-slack check
-against `signoff/pending`, equivalence of the last netlist of each level
-against its RTL, and the floorplan check of the placed top. It prints a
+against `signoff/pending`, equivalence against the RTL of the routed tile
+and of the synthesized top, and the floorplan check of the placed top. The
+check of the placed top's netlist ended without an answer after 15 minutes
+(run `top_floorplan`), so it is a listed miss and not in CI. It prints a
 closing line `N passed, N failed`.
 
 Other targets:
