@@ -56,10 +56,11 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # RESETS
 # Both resets are asserted asynchronously and released through a reset
-# synchronizer. The zero delay only gives each pin its clock; the bound
-# below limits the wire to the synchronizer.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+# synchronizer. The zero delay only gives each pin its clock, at the clock's
+# ideal edge, so that the bound below limits the wire to the synchronizer
+# and not the tree's latency as well.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 
 # An asynchronous reset pin has no hold relation to either clock; its
 # delay to the synchronizer is bounded instead.
@@ -78,12 +79,20 @@ set_max_delay -ignore_clock_latency 952 -from [get_clocks apb_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 
 # SCAN
-# scan_en is left free here, so that shift paths get hold repair in the flow.
-# It is static in functional mode and changes only with the shift clock at
-# 100 MHz, so it takes a nominal 100 ps outside. Its paths into the APB
-# registers are bounded as crossings.
+# scan_en is low throughout functional mode and changes only with the shift
+# clock at 100 MHz. It takes a nominal 100 ps outside, and its paths into the
+# APB registers are bounded as crossings.
 set_input_delay {*}$core_outside -max 100 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# Sign-off holds scan_en at 0 in this mode. The layout's stages leave it free,
+# so that shift paths get hold repair, but do not time its setup, which
+# sign-off does not time either.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # Scan data moves only in shift mode, whose own constraints time it at
 # 100 MHz, so here the ports take the same nominal 100 ps. Chain 19 holds the
