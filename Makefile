@@ -289,21 +289,21 @@ top-groute-tree: $(TOP)/cts_groute.odb
 top-route: $(TOP)/final.odb
 
 $(TOP)/cts.stamp: FORCE | $(TOP)/place.odb
-	$(call stamp,$(TOP)/place.odb $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_cts.tcl flow/top_clock_taps.tcl flow/top_scan_order.tcl flow/tile_scan_order.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SRAM_CLOCK_EARLY) $(TOP_TILE_INSERTION_SS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call stamp,$(TOP)/place.odb $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_cts.tcl flow/top_clock_taps.tcl flow/top_repair.tcl flow/top_scan_order.tcl flow/tile_scan_order.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SRAM_CLOCK_EARLY) $(TOP_TILE_INSERTION_SS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/place.odb
 	$(call pnr,flow/top_cts.tcl,$(TOP)/logs/cts.log)
 	cat $(TOP)/reports/cts.early.rpt $(TOP)/reports/cts.corners.rpt $(TOP)/reports/cts.latency.rpt
 
 $(TOP)/cts_groute.stamp: FORCE | $(TOP)/cts.odb
-	$(call stamp,$(TOP)/cts.odb $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_route.tcl flow/top_clock_taps.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call stamp,$(TOP)/cts.odb $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_route.tcl flow/top_clock_taps.tcl flow/top_repair.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
 $(TOP)/cts_groute.odb: $(TOP)/cts_groute.stamp $(TOP)/cts.odb
 	ROUTE_STEP=global $(call pnr,flow/top_route.tcl,$(TOP)/logs/cts_groute.log)
 	cat $(TOP)/reports/cts_groute.corners.rpt
 
 $(TOP)/route.stamp: FORCE | $(TOP)/cts_groute.odb
-	$(call stamp,$(TOP)/cts_groute.odb $(TOP)/cts_groute.guide $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_route.tcl flow/top_clock_taps.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call stamp,$(TOP)/cts_groute.odb $(TOP)/cts_groute.guide $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_route.tcl flow/top_clock_taps.tcl flow/top_repair.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
 $(TOP)/final.odb: $(TOP)/route.stamp $(TOP)/cts_groute.odb
 	ROUTE_STEP=detailed $(call pnr,flow/top_route.tcl,$(TOP)/logs/route.log)

@@ -333,7 +333,9 @@ def main():
         if pin["use"] in ("POWER", "GROUND"):
             continue
         base = name.split("[")[0]
+        chain = re.fullmatch(r"scan_(?:in|out)\[(\d+)\]", name)
         wanted = "south" if any(fnmatch.fnmatch(base, p) for p in settings["south_ports"]) else \
+                 "east" if chain and chain.group(1) in settings["east_chains"] else \
                  "west" if any(fnmatch.fnmatch(base, p) for p in settings["west_ports"]) else None
         side = side_of(pin["box"]) if pin["box"] else "unplaced"
         if wanted is None or side != wanted:

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Fail on negative setup or hold slack in a stage report unless signoff/pending lists it."""
+"""Fail on negative slack, router violations or unrouted nets in a stage report unless signoff/pending lists them."""
 
+import argparse
 import pathlib
 import re
 import sys
 
 
-def pending_keys(level):
+def pending_keys(level, check):
     keys = []
     path = pathlib.Path("signoff/pending")
     if path.exists():
@@ -14,11 +15,16 @@ def pending_keys(level):
             fields = line.split()
             if fields and not line.startswith("#"):
                 keys.append(fields[0])
-    return [key for key in keys if key.split(":")[0] in (level, "*") and ":slack" in key]
+    return [key for key in keys if key.split(":")[0] in (level, "*") and key.split(":")[1:2] == [check]]
 
 
 def main():
-    report, level = sys.argv[1], sys.argv[2]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report")
+    parser.add_argument("level")
+    parser.add_argument("--route", help="route.rpt of the routed stage")
+    args = parser.parse_args()
+    report, level = args.report, args.level
     text = pathlib.Path(report).read_text()
     setup = re.search(r"worst slack max\s+(-?[\d.]+)", text)
     hold = re.search(r"worst slack min\s+(-?[\d.]+)", text)
@@ -26,7 +32,7 @@ def main():
         print(f"{report}: no worst slack lines")
         return 1
     figures = {"setup": float(setup.group(1)), "hold": float(hold.group(1))}
-    waived = pending_keys(level)
+    waived = pending_keys(level, "slack")
     status = 0
     for kind, slack in figures.items():
         if slack >= 0:
@@ -36,6 +42,22 @@ def main():
         else:
             print(f"{level} {kind} slack {slack:.1f} ps is negative and not pending")
             status = 1
+
+    if args.route:
+        route = pathlib.Path(args.route).read_text()
+        waived = pending_keys(level, "routing")
+        for label in ("router violations", "unrouted nets"):
+            found = re.search(rf"^{label}\s+(\d+)\s*$", route, re.MULTILINE)
+            if not found:
+                print(f"{args.route}: no '{label}' line")
+                status = 1
+            elif int(found.group(1)) == 0:
+                print(f"{level} {label} 0")
+            elif waived:
+                print(f"{level} {label} {found.group(1)}, pending as {', '.join(waived)}")
+            else:
+                print(f"{level} {label} {found.group(1)} and not pending")
+                status = 1
     return status
 
 

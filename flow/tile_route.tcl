@@ -51,11 +51,20 @@ read_spef $build/final.spef
 timing_report $build/reports route
 corner_report $build/reports/route.corners.rpt
 
+set block [ord::get_db_block]
 set drc [open $build/reports/route.drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $drc]]
 close $drc
+set unrouted 0
+foreach net [$block getNets] {
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getSigType] ni {POWER GROUND} && $pins > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
 set report [open $build/reports/route.rpt w]
 puts $report "router violations  $violations"
+puts $report "unrouted nets      $unrouted"
 foreach corner {ss ff} {
   puts $report [format "%-4s mean clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
 }

@@ -1,5 +1,6 @@
-# The next scan input on a chain, searched from a net through buffers: the
-# SI pin, or the pin that leads to a scan output port.
+# The next scan input on a chain, searched from a net through buffers and
+# the inverter pairs that repair puts in: the SI pin, or the pin that leads
+# to a scan output port.
 proc next_link {net} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
@@ -15,7 +16,7 @@ proc next_link {net} {
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       return [list flop $iterm]
     }
-    if {[string match BUFx* $master]} {
+    if {[string match BUFx* $master] || [string match INVx* $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lassign [next_link [$output getNet]] kind found

@@ -10,6 +10,7 @@ source flow/timing_report.tcl
 source flow/tile_corner_report.tcl
 source flow/top_clock_taps.tcl
 source flow/top_scan_order.tcl
+source flow/top_repair.tcl
 
 set block [ord::get_db_block]
 
@@ -70,9 +71,7 @@ estimate_parasitics -placement
 corner_report $build/reports/cts_tree.corners.rpt
 hold_units_report $build/reports/cts_tree.hold_units.rpt ff $::env(TOP_HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-set hold_cells [expr {[llength [$block getInsts]] - $before}]
+set hold_cells [repair_hold $::env(TOP_HOLD_MARGIN)]
 detailed_placement
 check_placement -verbose
 

@@ -1,7 +1,8 @@
 # PIN SIDES
 # Stream ports, clock and reset on the south edge, within the southern
-# central gap where prescale and the drain stand. APB and scan are on the
-# west edge.
+# central gap where prescale and the drain stand. APB, scan_en and the scan
+# ports of the west tiles and the top's own chains are on the west edge, and
+# the scan ports of the east tiles on the east edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -33,13 +34,19 @@ proc port_names {patterns} {
 }
 
 set south_ports [port_names $top_south_ports]
-set west_ports [port_names $top_west_ports]
+set east_ports {}
+foreach chain $top_east_chains {
+  lappend east_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set west_ports [lmap name [port_names $top_west_ports] {
+  expr {$name in $east_ports ? [continue] : $name}
+}]
 
 set_io_pin_constraint -pin_names $south_ports \
   -region bottom:[expr {double($gap_west) / $dbu}]-[expr {double($gap_east) / $dbu}]
 
 # APB and scan ports face the APB registers at the west end of the south
-# band channel.
+# band channel, and the east tiles' scan ports its east end.
 set channel_bottom [$die yMin]
 set channel_top [$die yMax]
 foreach inst [$block getInsts] {
@@ -54,6 +61,8 @@ foreach inst [$block getInsts] {
 }
 set_io_pin_constraint -pin_names $west_ports \
   -region left:[expr {double($channel_bottom) / $dbu}]-[expr {double($channel_top) / $dbu}]
+set_io_pin_constraint -pin_names $east_ports \
+  -region right:[expr {double($channel_bottom) / $dbu}]-[expr {double($channel_top) / $dbu}]
 
 place_pins -hor_layers [lindex $top_pin_layers 0] -ver_layers [lindex $top_pin_layers 1] \
   -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

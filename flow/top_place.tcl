@@ -321,8 +321,17 @@ proc unit_registers {units} {
   return $insts
 }
 
+# The result registers take a strip along the south edge of the gap, under
+# the result ports, so that no long wire follows them. The rest of the
+# stream units stand above it.
 lassign [gap_box south] x1 x2
-fence stream INCLUSIVE [list $x1 [[$block getDieArea] yMin] $x2 $port_bottom] [unit_registers $top_stream_units]
+set south_edge [[$block getDieArea] yMin]
+set result_top [expr {$south_edge + round($top_result_depth * $dbu)}]
+set result_registers [lmap inst [$block getInsts] {
+  expr {[regexp "^$top_result_registers" [$inst getName]] ? $inst : [continue]}
+}]
+fence result INCLUSIVE [list $x1 $south_edge $x2 $result_top] $result_registers
+fence stream INCLUSIVE [list $x1 $result_top $x2 $port_bottom] [unit_registers $top_stream_units]
 
 lassign [gap_box north] x1 x2
 set keepout_bottom [expr {[[$block getDieArea] yMax] - round($top_keepout_size * $dbu)}]
@@ -345,12 +354,9 @@ foreach {left right} [list $x1 [expr {$x1 + $mouth}] [expr {$x2 - $mouth}] $x2] 
 
 # GLOBAL PLACEMENT
 # The netlist is left as it is here: repair buffers join no group, and the
-# placer would push every buffer of a fenced net out of its boxes. Eight
-# threads while the machine has room for them.
-set load [lindex [split [string trim [exec cat /proc/loadavg]]] 0]
-if {$load < 8} {
-  set_thread_count 8
-}
+# placer would push every buffer of a fenced net out of its boxes. The
+# placer runs on eight threads, pinned, so that runs repeat.
+set_thread_count 8
 global_placement -timing_driven -routability_driven -density $top_place_density \
   -keep_resize_below_overflow 0
 set_thread_count 4

@@ -10,6 +10,7 @@ source $::env(PNR_TOP_HOOKS)
 source flow/timing_report.tcl
 source flow/tile_corner_report.tcl
 source flow/top_clock_taps.tcl
+source flow/top_repair.tcl
 
 set block [ord::get_db_block]
 
@@ -42,9 +43,7 @@ if {$step eq "global"} {
   hold_units_report $build/reports/cts_groute_first.hold_units.rpt ff $::env(TOP_HOLD_MARGIN)
   repair_design
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-  set before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-  set hold_cells [expr {[llength [$block getInsts]] - $before}]
+  set hold_cells [repair_hold $::env(TOP_HOLD_MARGIN)]
   detailed_placement
   check_placement -verbose
   global_route -start_incremental
@@ -70,24 +69,29 @@ if {$step eq "global"} {
 
 if {$step eq "detailed"} {
   # DETAILED ROUTE
+  # The router runs on eight threads, pinned, so that runs repeat.
   read_guides $build/cts_groute.guide
   set route_layers {-bottom_routing_layer M2 -top_routing_layer M7}
+  set_thread_count 8
   detailed_route {*}$route_layers -output_drc $build/reports/route.drc.rpt -verbose 1
+  set_thread_count 4
 
-  # HOLD ON EXTRACTED WIRES
+  # REPAIR ON EXTRACTED WIRES
   set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
   extract_parasitics -ext_model_file $rules
   write_spef $build/route.spef
   read_spef $build/route.spef
   corner_report $build/reports/route_first.corners.rpt
   global_route -start_incremental
-  set before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-  set hold_cells [expr {[llength [$block getInsts]] - $before}]
+  repair_design
+  repair_timing -setup -setup_margin 0
+  set hold_cells [repair_hold $::env(TOP_HOLD_MARGIN)]
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
+  set_thread_count 8
   detailed_route {*}$route_layers -output_drc $build/reports/route.drc.rpt -verbose 1
+  set_thread_count 4
 
   # FILL
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
@@ -111,8 +115,16 @@ if {$step eq "detailed"} {
   set drc [open $build/reports/route.drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $drc]]
   close $drc
+  set unrouted 0
+  foreach net [$block getNets] {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[$net getSigType] ni {POWER GROUND} && $pins > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
   set report [open $build/reports/route.rpt w]
   puts $report "router violations  $violations"
+  puts $report "unrouted nets      $unrouted"
   puts $report "hold cells         $hold_cells"
   foreach corner {ss ff} {
     puts $report [format "%-4s mean clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]

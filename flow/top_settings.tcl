@@ -22,6 +22,7 @@ set top_apb_width 36.0             ;# west end of the south band channel
 # PINS
 set top_south_ports {clk rst_n op_* res_*}
 set top_west_ports {apb_* scan_*}
+set top_east_chains {8 9 10 11 12 13 14 15}   ;# scan chains of tiles 4 to 7, whose ports face them
 set top_pin_layers {M4 M5}
 
 # PLACEMENT
@@ -30,6 +31,8 @@ set top_stream_units {u_ingress u_prescale u_writer u_drain}
 set top_store_units {u_exp_store u_seq u_feeder}
 set top_port_registers {u_writer\.g_port\\?\[[0-9]+\\?\]}  ;# names keep the escapes of the netlist
 set top_port_depth 10.0            ;# south band channel strip under the macros for their port registers
+set top_result_registers {u_drain\.res_t}
+set top_result_depth 8.0           ;# strip along the south edge of the southern gap
 set top_mouth_size 30.0            ;# upper corners of the southern gap
 set top_mouth_density 30           ;# percent
 
