@@ -226,14 +226,17 @@ foreach layer $top_keepout_layers {
 # ROWS
 # Rows stop at the SRAM halos, the tile halos and the keep-out. A row piece
 # narrower than top_row_min_width (beside the keep-out) is dropped, since no
-# strap would reach its rails.
+# strap would reach its rails. On an SRAM's pin side the rows stop a small
+# gap short of it, because rails that end within a site of the macro's
+# obstruction break the spacing rule on M1 and M2.
 set blocked [list [list [um $x1] [um $y1] [um $x2] [um $y2]]]
 set sram_halo [um $halo]
+set pin_gap [um $top_sram_pin_gap]
 foreach sram $srams {
   lassign $sram inst side
   set box [$inst getBBox]
-  set left [expr {$side eq "west" ? 0 : $sram_halo}]
-  set right [expr {$side eq "east" ? 0 : $sram_halo}]
+  set left [expr {$side eq "west" ? $pin_gap : $sram_halo}]
+  set right [expr {$side eq "east" ? $pin_gap : $sram_halo}]
   lappend blocked [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $sram_halo}] \
     [expr {[$box xMax] + $right}] [expr {[$box yMax] + $sram_halo}]]
 }

@@ -6,6 +6,7 @@ set top_sram_cell fakeram7_256x256
 set top_tile_cell ssd_tile
 set top_sram_halo 2.0              ;# back, top and bottom; the pin side opens on its channel
 set top_pin_channel 6.0
+set top_sram_pin_gap 0.1           ;# rows stop this far from an SRAM's pin side
 set top_root_width 15.0
 set top_band_order {cw x b root b x ce}
 set top_tile_halo 1.0
