@@ -66,7 +66,8 @@
       "+test=apb_reset +seed=5",
       "+test=errors +seed=6",
       "+test=numerics +seed=7",
-      "+test=stalls +seed=11"
+      "+test=stalls +seed=11",
+      "+test=tail +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

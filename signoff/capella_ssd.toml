@@ -1,4 +1,4 @@
-include = "signoff/capella_ssd.limits.toml"
+include = ["signoff/capella_ssd.limits.toml", "signoff/capella_ssd.power.toml"]
 design = "designs/capella_ssd.json"
 
 [files]
@@ -76,3 +76,9 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 0.430]
 output_ns = [0.0, 0.380]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "sram_writer"
+text = ["(sram_count < row_count) ? sram_count : row_count"]
+reason = "row_count counts row_done, which is the arrival of a token's last X beat delayed by two registers. By then no word of the token is left in the hold register or a C stage, because a held B or X quarter is written in the next cycle and the C words, which arrive at least four beats earlier, are written within five cycles of their beat. sram_count moves as soon as that is so, and is therefore never below row_count, so the comparison is never true."

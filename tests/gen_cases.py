@@ -15,9 +15,16 @@ HEADER = "// Written by tests/gen_cases.py from the reference model. Do not edit
 WORKERS = 4
 
 # Limits of the testbench memories
-OP_BEATS_MAX = 5120
-RESULT_BEATS_MAX = 3584
+OP_BEATS_MAX = 12288
+RESULT_BEATS_MAX = 8192
 INFO_WORDS_MAX = 1024
+SEGMENTS_MAX = 256
+
+# The tail run pauses the source before the ninth token of each segment, one
+# cycle longer in each segment of a sweep. The testbench takes the sweep
+# length from the segment count, so both sweeps must be this long. The pauses
+# run from 0 to well past the end of group 0.
+TAIL_SWEEP = 112
 
 ONE = 0x3F80
 POS_INF = 0x7F80
@@ -269,6 +276,25 @@ def build_numerics(rng):
     return [clean, operand, decay]
 
 
+def build_tail(rng):
+    # Every segment of a sweep has the same tokens, so only the timing differs.
+    chunk = Chunk(after_reset=True)
+
+    # eight tokens, then op_tlast on a lone beat, so L = 8 is known late
+    tokens = random_segment(rng, 8)
+    stray = junk_beats(rng, 1)[0]
+    for _ in range(TAIL_SWEEP):
+        beats = segment_beats(tokens)
+        beats[-1].last = False
+        chunk.segment(beats + [model.Beat(stray.data, stray.decay, last=True)])
+
+    # ten tokens, so the ninth settles that row 7 is not the last
+    tokens = random_segment(rng, 10)
+    for _ in range(TAIL_SWEEP):
+        chunk.segment(segment_beats(tokens))
+    return [chunk]
+
+
 RUNS = {
     "workload": build_workload,
     "lengths": build_lengths,
@@ -277,6 +303,7 @@ RUNS = {
     "apb_reset": build_apb_reset,
     "errors": build_errors,
     "numerics": build_numerics,
+    "tail": build_tail,
 }
 
 
@@ -354,6 +381,7 @@ def write_hex(path, lines):
 
 def write_run(name, op_beats, result_beats, segments, checks):
     assert len(op_beats) <= OP_BEATS_MAX and len(result_beats) <= RESULT_BEATS_MAX
+    assert len(segments) <= SEGMENTS_MAX
     op_lines = []
     for beat in op_beats:
         word = beat.last << 529 | beat.start << 528 | (beat.decay & 0xFFFF) << 512 | beat.data
