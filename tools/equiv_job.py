@@ -11,7 +11,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
 parser.add_argument("--reference", required=True)
 parser.add_argument("--netlist", required=True)
-parser.add_argument("--stages", required=True)
+parser.add_argument("--boxes", help="ports of the black boxes, by default beside the reference")
+parser.add_argument("--stages", help="stages of synthesis that guide a check against the RTL")
+parser.add_argument("--paired", action="store_true", help="the reference is a netlist whose registers pair by name")
 parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--clock", action="append", default=[])
 parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE")
@@ -22,7 +24,10 @@ parser.add_argument("--log", required=True)
 parser.add_argument("--trace", required=True)
 args = parser.parse_args()
 
-boxes = args.reference + ".boxes"
+if args.paired == bool(args.stages):
+    parser.error("give --stages for a check against the RTL, or --paired for one against a netlist")
+
+boxes = args.boxes or args.reference + ".boxes"
 constants = ", ".join(f"{port}: {value}" for port, value in (hold.split("=") for hold in args.hold))
 
 lines = [
@@ -32,12 +37,25 @@ lines = [
     f"verilog_design1_top: {json.dumps(args.top)}",
     f"verilog_design2_top: {json.dumps(args.top)}",
     f"liberty_files: {quoted(args.lib)}",
-    "mode: replace",
-    "golden_x: free",
-    "coarse_cells: true",
-    f"clock: {quoted(args.clock)}",
-    f"hints: {quoted([args.stages])}",
 ]
+
+# AGAINST THE RTL
+if args.stages:
+    lines += [
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"hints: {quoted([args.stages])}",
+    ]
+
+# AGAINST A NETLIST
+# Every register pairs with its namesake and holds the same value, so the
+# proof is combinational. Under polarity: either a difference ends without an
+# answer (exit 2) in place of exit 1, so it is left at same.
+if args.paired:
+    lines.append("registers: paired")
+
+lines.append(f"clock: {quoted(args.clock)}")
 
 # With two clocks the rule on pulses leaves the check without an answer, so
 # it is turned off. Glitches and crossings are then left to sign-off.
