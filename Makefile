@@ -305,9 +305,22 @@ $(TOP)/cts_groute.odb: $(TOP)/cts_groute.stamp $(TOP)/cts.odb
 $(TOP)/route.stamp: FORCE | $(TOP)/cts_groute.odb
 	$(call stamp,$(TOP)/cts_groute.odb $(TOP)/cts_groute.guide $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_route.tcl flow/top_clock_taps.tcl flow/top_repair.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
-$(TOP)/final.odb: $(TOP)/route.stamp $(TOP)/cts_groute.odb
+$(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts_groute.odb
 	ROUTE_STEP=detailed $(call pnr,flow/top_route.tcl,$(TOP)/logs/route.log)
+	cat $(TOP)/reports/route_stage.rpt
+
+# ROUTING ECO
+# The routed database's last markers are routed again, and the final
+# database, netlist and parasitics are written.
+$(TOP)/eco.stamp: FORCE | $(TOP)/route.odb
+	$(call stamp,$(TOP)/route.odb $(TOP)/reports/route_stage.drc.rpt $(TOP)/reports/route_stage.rpt $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_eco.tcl flow/top_clock_taps.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE))
+
+$(TOP)/final.odb: $(TOP)/eco.stamp $(TOP)/route.odb
+	$(call pnr,flow/top_eco.tcl,$(TOP)/logs/eco.log)
 	cat $(TOP)/reports/route.rpt $(TOP)/reports/route.corners.rpt
+
+# TOP GDS, VIEWS AND HAND-OFF
+include flow/handoff.mk
 
 # TESTS
 .PHONY: clean-tile FORCE
@@ -361,9 +374,11 @@ build/latency/latency.log build/latency_lanes4/latency.log: %/latency.log: %/obj
 
 # EQUIVALENCE
 # The last netlist of each level against its RTL, in functional mode. The
-# tile is proved from its routed database. The top is proved from its
-# synthesized netlist: its placed netlist ended without an answer after 15
-# minutes (run top_floorplan, its record says more).
+# tile's routed netlist is proved against the RTL in one check. The top is
+# proved in two: the synthesized netlist against the RTL, then the layout
+# netlist against the synthesized one with every register paired by name. A
+# single check of the placed top against the RTL ended without an answer
+# after 15 minutes (run top_floorplan).
 include tools/equiv.mk
 
 SCAN_OUTPUTS := scan_out
@@ -371,15 +386,21 @@ TILE_EQUIV := build/equiv_tile
 TILE_EQUIV_STAGE := final
 TILE_EQUIV_NETLIST := $(TILE_EQUIV)/$(TILE_EQUIV_STAGE).v
 TILE_EQUIV_WALL := 900
+
+# TOP_EQUIV_STAGE is the last stage of the top that CI builds. TOP_EQUIV_DB
+# may name a database kept outside $(TOP), and TOP_EQUIV_NETLIST a netlist
+# written elsewhere.
 TOP_EQUIV := build/equiv_top
-TOP_EQUIV_STAGE := place
-TOP_EQUIV_NETLIST := $(TOP)/synth.v
-TOP_EQUIV_WALL := 1800
+TOP_EQUIV_STAGE := final
+TOP_EQUIV_DB := $(TOP)/$(TOP_EQUIV_STAGE).odb
+TOP_EQUIV_NETLIST := $(TOP_EQUIV)/$(TOP_EQUIV_STAGE).v
+TOP_EQUIV_WALL := 900
+TOP_EQUIV_PAIRED_WALL := 300
 
 .PHONY: tile-equiv top-equiv
 
 tile-equiv: $(TILE_EQUIV)/pass
-top-equiv: $(TOP_EQUIV)/pass
+top-equiv: $(TOP_EQUIV)/$(TOP_EQUIV_STAGE).pass
 
 # Synthesis runs a second time to write its stages, which guide the proof,
 # and must give the flow's netlist byte for byte.
@@ -406,12 +427,12 @@ $(TILE_EQUIV)/in/netlist.v: $(TILE_EQUIV_NETLIST) flow/remove_ports.py
 
 $(TILE_EQUIV)/job.yaml: tools/equiv.mk tools/equiv_job.py Makefile | build/.exists
 	mkdir -p $(@D)
-	$(call equiv_job,ssd_tile,$(SS_LIBS),clk,scan_en=0,$(TILE_EQUIV_WALL)) > $@
+	$(call equiv_job,ssd_tile,$(SS_LIBS),clk,scan_en=0,$(TILE_EQUIV_WALL),netlist.v) > $@
 
 $(TILE_EQUIV)/pass: $(TILE_EQUIV)/job.yaml $(TILE_EQUIV)/in/reference.v $(TILE_EQUIV)/in/netlist.v \
   $(TILE_EQUIV)/in/stages/ladder.txt
 	rm -f $@
-	($(call equiv_run,$(TILE_EQUIV))) 2>&1 | tee $(TILE_EQUIV)/equiv.log
+	($(call equiv_run,$(TILE_EQUIV),job.yaml)) 2>&1 | tee $(TILE_EQUIV)/equiv.log
 	touch $@
 
 $(TOP_EQUIV)/in/stages/ladder.txt: $(TOP)/synth.v
@@ -428,22 +449,40 @@ $(TOP_EQUIV)/in/reference.v: $(TOP_RTL) tools/equiv.mk | build/.exists
 	$(call equiv_reference,capella_ssd,$@,$(SCAN_OUTPUTS),ssd_tile,$(SS_LIBS) $(SRAM_LIB),$(TOP_RTL)) \
 	  > $(TOP_EQUIV)/reference.log 2>&1 || { tail -20 $(TOP_EQUIV)/reference.log; exit 1; }
 
-$(TOP_EQUIV)/$(TOP_EQUIV_STAGE).v: $(TOP)/$(TOP_EQUIV_STAGE).odb flow/write_netlist.tcl
-	mkdir -p $(@D)
-	NETLIST_DB=$< NETLIST_FILE=$@ $(call pnr,flow/write_netlist.tcl,$(TOP_EQUIV)/netlist.log) > /dev/null
-
-$(TOP_EQUIV)/in/netlist.v: $(TOP_EQUIV_NETLIST) flow/remove_ports.py
+# SYNTHESIZED TOP AGAINST THE RTL
+$(TOP_EQUIV)/in/synth.v: $(TOP)/synth.v flow/remove_ports.py
 	mkdir -p $(@D)
 	python3 flow/remove_ports.py $< $@ $(SCAN_OUTPUTS)
 
 $(TOP_EQUIV)/job.yaml: tools/equiv.mk tools/equiv_job.py Makefile | build/.exists
 	mkdir -p $(@D)
-	$(call equiv_job,capella_ssd,$(SS_LIBS) $(SRAM_LIB),clk apb_clk,scan_en=0,$(TOP_EQUIV_WALL)) > $@
+	$(call equiv_job,capella_ssd,$(SS_LIBS) $(SRAM_LIB),clk apb_clk,scan_en=0,$(TOP_EQUIV_WALL),synth.v) > $@
 
-$(TOP_EQUIV)/pass: $(TOP_EQUIV)/job.yaml $(TOP_EQUIV)/in/reference.v $(TOP_EQUIV)/in/netlist.v \
+$(TOP_EQUIV)/synth.pass: $(TOP_EQUIV)/job.yaml $(TOP_EQUIV)/in/reference.v $(TOP_EQUIV)/in/synth.v \
   $(TOP_EQUIV)/in/stages/ladder.txt
 	rm -f $@
-	($(call equiv_run,$(TOP_EQUIV))) 2>&1 | tee $(TOP_EQUIV)/equiv.log
+	($(call equiv_run,$(TOP_EQUIV),job.yaml)) 2>&1 | tee $(TOP_EQUIV)/equiv.log
+	touch $@
+
+# LAYOUT TOP AGAINST THE SYNTHESIZED TOP
+# Each stage has its own copy, job and pass, so that a change of stage never
+# reuses the proof of another.
+$(TOP_EQUIV)/$(TOP_EQUIV_STAGE).v: $(TOP_EQUIV_DB) flow/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_FILE=$@ $(call pnr,flow/write_netlist.tcl,$(TOP_EQUIV)/netlist.log) > /dev/null
+
+$(TOP_EQUIV)/in/$(TOP_EQUIV_STAGE).v: $(TOP_EQUIV_NETLIST) flow/remove_ports.py
+	mkdir -p $(@D)
+	python3 flow/remove_ports.py $< $@ $(SCAN_OUTPUTS)
+
+$(TOP_EQUIV)/$(TOP_EQUIV_STAGE).yaml: tools/equiv.mk tools/equiv_job.py Makefile | build/.exists
+	mkdir -p $(@D)
+	$(call equiv_pair_job,capella_ssd,$(SS_LIBS) $(SRAM_LIB),clk apb_clk,scan_en=0,$(TOP_EQUIV_PAIRED_WALL),synth.v,$(TOP_EQUIV_STAGE).v,$(TOP_EQUIV_STAGE)) > $@
+
+$(TOP_EQUIV)/$(TOP_EQUIV_STAGE).pass: $(TOP_EQUIV)/synth.pass $(TOP_EQUIV)/$(TOP_EQUIV_STAGE).yaml \
+  $(TOP_EQUIV)/in/$(TOP_EQUIV_STAGE).v
+	rm -f $@
+	($(call equiv_run,$(TOP_EQUIV),$(TOP_EQUIV_STAGE).yaml)) 2>&1 | tee $(TOP_EQUIV)/equiv_$(TOP_EQUIV_STAGE).log
 	touch $@
 
 include tests/checks.mk

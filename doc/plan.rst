@@ -399,6 +399,9 @@ Width
    macro. The pin side has no halo, because the channel rows hold the pair
    registers. The width is 6 (2 x 33.25 + 6 + 2 x 2) + 15 = 474.0 um, which
    is 474.012 um on the site grid. The root column takes what the grid adds.
+   The channel rows stop 0.1 um short of the macro's pin side: rows that
+   touched it put their M1 and M2 rails against the macro's obstruction and
+   left 2,488 spacing markers after routing (run ``top_route``, A).
 
 Height
    Utilization is the area of standard cells and tiles over the core less
@@ -493,6 +496,9 @@ Placement regions
                           the keep-out
    APB                    ``u_apb``, the west 36 um of the south band    inclusive
                           channel
+   result strip           the drain's result registers                   inclusive
+                          (``u_drain.res_t``), 8 um along the south
+                          edge of the southern gap
    =====================  =============================================  ==========
 
    The plain channels and the row ends have no rows, because logic there
@@ -504,13 +510,19 @@ Placement regions
 
 Scan chains
    Chains 0 to 15 run through the tiles, two a tile, straight from the
-   ports. The top's own scan flops are stitched by place after global
-   placement: those on ``clk`` into chains 16 to 18, three equal shares
-   taken from west to east, and those on ``apb_clk`` into chain 19. Each
-   chain runs back and forth in bands of ten rows from the north edge.
+   ports; the ports of chains 8 to 15, which serve tiles 4 to 7, stand on
+   the east edge. The top's own scan flops are stitched by place after
+   global placement: those on ``clk`` into chains 16 to 18, three equal
+   shares taken from west to east, and those on ``apb_clk`` into chain 19.
+   Each chain runs back and forth in bands of ten rows from the north edge.
+   Once the clock tree is built, chains 16 to 18 are ordered again by clock
+   leaf (about 600 leaves each), so that a shift path runs between flops of
+   one leaf wherever it can and hold repair finds few shift paths to mend.
    Flops with an asynchronous reset (the two reset synchronizers) have no
    scan twin and stay out, and no chain ends on the first stage of a
-   synchronizer.
+   synchronizer. The flow leaves ``scan_en`` free so that shift paths get
+   hold repair; the sign-off modes hold it by case analysis (0 in ``func``,
+   1 in ``shift``).
 
 Global route
    Signals route on M2 to M7. The global router keeps 25% of M2 and 10% of
@@ -521,8 +533,10 @@ Global route
 Pins
    ``clk``, ``rst_n``, ``op_*`` and ``res_*`` are on the south edge on M5,
    all within the width of the southern central gap, where prescale and the
-   drain are. ``apb_*`` and ``scan_*`` are on the west edge on M4, beside
-   the APB registers at the west end of the south band channel.
+   drain are. ``apb_*``, ``scan_en`` and the scan ports of chains 0 to 7 and
+   16 to 19 are on the west edge on M4, beside the APB registers at the west
+   end of the south band channel; those of chains 8 to 15 are on the east
+   edge.
 
 Power grid
    The M9 straps are the block's supply pins.
@@ -543,3 +557,51 @@ Power grid
    cuts above M6 are spaced 0.34 by 0.08 um (V6), 0.08 um (V7) and 0.114 um
    (V8), since the default arrays break the cut spacing there. No strap on
    M1 to M7 enters the keep-out.
+
+Supply bumps
+------------
+
+The cluster feeds the top from a bump array directly above it, since M9 is
+the top routing layer and its straps are the block's supply pins. We assume
+a square array of 16 um pads at a 40 um pitch, with VDD and VSS alternating
+as on a checkerboard, placed by the cluster so that the array is centred on
+the block's outline. The cluster owner must confirm this map. If it
+differs, the source points below are derived again from the real one.
+
+* 12 columns and 8 rows of pads fit on the 474.012 x 317.52 um outline,
+  because (474.012 - 16) / 40 and (317.52 - 16) / 40 round down to 11 and 7
+  pitches. Centred, the first pad's centre lies at (17.006, 18.760) um, so
+  every pad stays at least 9 um inside the die edge.
+* The pad in column i (from the west) and row j (from the south) carries VDD
+  when i + j is even. Each rail gets 48 pads, and each pad feeds about
+  3,100 um2 of the block. The nearest pad of the same rail is 56.6 um away,
+  diagonally. Pads also stand over the keep-out, which bars only cells and
+  signal wires on M1 to M7.
+* The M9 straps are 1.6 um wide and run north and south over the whole die,
+  10.8 um apart on each net, with the two nets interleaved. A 16 um pad
+  therefore always covers one or two whole straps of its own net, because
+  16 - 1.6 = 14.4 um is more than the 10.8 um pitch and less than twice it.
+
+The drop analysis feeds each net at points on the M9 straps under its pads.
+Every strap of the pad's net that lies under the pad across its whole width
+gets a point every 2 um along its centre line, eight points a strap. They
+stand for the cuts between pad and strap, which spread along the whole
+overlap, so that the current does not enter M9 at one point.
+
+====  ====  ==================  =============
+rail  pads  straps under pads   source points
+====  ====  ==================  =============
+VDD   48    68                  544
+VSS   48    64                  512
+====  ====  ==================  =============
+
+``flow/bump_sources.py`` derives the points from the M9 straps in the DEF of
+the power grid stage and writes them to ``signoff/capella_ssd.power.toml``,
+which the top's sign-off configuration includes. The script stops if a pad
+covers no strap of its net.
+
+For a first estimate of the current, the top draws about 0.19 W: eight tiles
+at 10.6 mW (run ``tile_signoff``), twelve SRAMs at about 6 mW as the drop
+analysis counts them, and about 35 mW for the top's own cells, scaled from
+the tile's power per cell. At 0.7 V that is about 5.7 mA a pad. These
+figures are estimates until the top's own power run replaces them.

@@ -25,8 +25,11 @@ repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build/reports/groute.congestion.rpt
+
+# SECOND GLOBAL ROUTE
+# An incremental session opened after the repairs has no record of the nets
+# that they changed, so the whole tile is routed again.
+global_route -congestion_report_file $build/reports/groute.congestion.rpt -verbose
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -121,7 +121,9 @@ proc scan_enable_report {file} {
 }
 
 # The groups whose registers a cell's outputs reach through logic: "*" for
-# a register outside every group, a block or a port.
+# a register outside every group, a block or a port. A result port counts
+# as the result strip, so that the inverters between the result registers
+# and their ports stand beside both.
 proc load_groups {inst} {
   if {[info exists ::load_groups($inst)]} {
     return $::load_groups($inst)
@@ -133,8 +135,17 @@ proc load_groups {inst} {
     if {![$output isOutputSignal] || $net eq "NULL"} {
       continue
     }
-    if {[llength [$net getBTerms]] > 0} {
-      lappend groups *
+    foreach bterm [$net getBTerms] {
+      set name [$bterm getName]
+      set result 0
+      foreach pattern $::top_result_ports {
+        set result [expr {$result || [string match $pattern $name]}]
+      }
+      if {$result && [$::block findGroup result] ne "NULL"} {
+        lappend groups result
+      } else {
+        lappend groups *
+      }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {

@@ -46,8 +46,13 @@ if {$step eq "global"} {
   set hold_cells [repair_hold $::env(TOP_HOLD_MARGIN)]
   detailed_placement
   check_placement -verbose
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion \
+
+  # SECOND GLOBAL ROUTE
+  # The repairs touch thousands of nets. An incremental session opened after
+  # them has no record of those nets: it rerouted none, and the share of the
+  # die over 115% of what detailed routing can fill rose twentyfold (run
+  # top_route B), so the whole design is routed again.
+  global_route -allow_congestion -verbose \
     -congestion_report_file $build/reports/cts_groute.congestion.rpt
 
   # REPORTS
@@ -109,40 +114,17 @@ if {$step eq "detailed"} {
   # The router's own check of the finished layout, fillers included.
   detailed_route {*}$route_layers -check_only -output_drc $build/reports/route.drc.rpt
 
-  # FINAL DATABASE
-  # Written ahead of extraction, which drops the router's patches.
-  write_db $build/final.odb
-  write_def $build/final.def
-  write_verilog $build/final.v
-
-  # TIMING ON EXTRACTED WIRES
-  if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-    puts "extraction refused: $message"
-    estimate_parasitics -global_routing
-  } else {
-    write_spef $build/final.spef
-    read_spef $build/final.spef
-  }
-  timing_report $build/reports route
-  corner_report $build/reports/route.corners.rpt
-  early_pin_report $build/reports/route.early.rpt
-
+  # ROUTED DATABASE
+  # The ECO stage mends what the router left, and writes the final database.
   set drc [open $build/reports/route.drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $drc]]
   close $drc
-  set unrouted 0
-  foreach net [$block getNets] {
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {[$net getSigType] ni {POWER GROUND} && $pins > 1 && [$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  set report [open $build/reports/route.rpt w]
+  file copy -force $build/reports/route.drc.rpt $build/reports/route_stage.drc.rpt
+  set report [open $build/reports/route_stage.rpt w]
   puts $report "router violations  $violations"
-  puts $report "unrouted nets      $unrouted"
   puts $report "hold cells         $hold_cells"
-  foreach corner {ss ff} {
-    puts $report [format "%-4s mean clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
-  }
   close $report
+  write_db $build/route.odb
+  write_def $build/route.def
 }
+

@@ -34,6 +34,7 @@ set top_port_registers {u_writer\.g_port\\?\[[0-9]+\\?\]}  ;# names keep the esc
 set top_port_depth 10.0            ;# south band channel strip under the macros for their port registers
 set top_result_registers {u_drain\.res_t}
 set top_result_depth 8.0           ;# strip along the south edge of the southern gap
+set top_result_ports {res_*}       ;# their drivers join the result strip
 set top_mouth_size 30.0            ;# upper corners of the southern gap
 set top_mouth_density 30           ;# percent
 

@@ -47,16 +47,17 @@ model-test:
 # The top's bench runs on the RTL of both levels. Mutants are drawn at the top,
 # where every module of the engine is instantiated.
 function-tile:
-	signoff run signoff/ssd_tile.toml -j 4 --only lock,design,bench --out build/signoff/ci_ssd_tile
+	signoff run signoff/ssd_tile.toml -j 4 --only lock,design,bench,coverage --out build/signoff/ci_ssd_tile
 
 function-top:
-	signoff run signoff/capella_ssd.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci_capella_ssd
+	signoff run signoff/capella_ssd.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_capella_ssd
 
 # FLOW CHECKS
-# Placed timing must meet unless signoff/pending lists the level's slack.
-slack-check: tile-place top-place
-	python3 flow/check_slack.py build/ssd_tile/reports/place.wns.rpt ssd_tile
-	python3 flow/check_slack.py build/capella_ssd/reports/place.wns.rpt capella_ssd
+# Routed timing at both corners must meet, and the router leave no violation
+# or unrouted net, unless signoff/pending lists the level's slack or routing.
+slack-check: tile-route top-route
+	python3 flow/check_slack.py build/ssd_tile/reports/route.wns.rpt ssd_tile --route build/ssd_tile/reports/route.rpt
+	python3 flow/check_slack.py build/capella_ssd/reports/route.wns.rpt capella_ssd --route build/capella_ssd/reports/route.rpt
 
 # SCAN SHIFT AND RESET X-CHECK
 # Simulations of our own beside sign-off. Every scan chain is flushed in the
@@ -95,12 +96,15 @@ $(SCAN_TILE)/final.v: $(TILE)/final.odb flow/write_netlist.tcl
 scan-tile: $(SCAN_TILE_NETLIST) $(SCAN_CELLS)/cells_lvt.v tests/scan_chains.py tb/scan_tb.sv
 	$(call scan_flush,$(SCAN_TILE_NETLIST),ssd_tile,$(SCAN_TILE),--clock clk --hold rst_n=1)
 
-# The tile chains run through the top netlist and its eight tiles, each
-# tile taken at its own chain table. The top's own chains 16 to 19 are left
-# out until its flops are swapped and stitched.
+# All twenty chains run through the routed top netlist and its eight tiles,
+# each tile taken at its own chain table.
 SCAN_TOP ?= build/scan_top
-SCAN_TOP_NETLIST ?= $(TOP)/synth.v
-SCAN_TOP_CHAINS ?= 0-15
+SCAN_TOP_NETLIST ?= $(SCAN_TOP)/final.v
+SCAN_TOP_CHAINS ?= 0-19
+
+$(SCAN_TOP)/final.v: $(TOP)/final.odb flow/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_FILE=$@ $(call pnr,flow/write_netlist.tcl,$(SCAN_TOP)/netlist.log) > /dev/null
 
 scan-top: scan-tile $(SCAN_TOP_NETLIST)
 	$(call scan_flush,$(SCAN_TOP_NETLIST),capella_ssd,$(SCAN_TOP),--clock clk --clock apb_clk \
@@ -144,9 +148,9 @@ CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_
               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_LEF)
 CHECK_KIND_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_2*.lib*))
 
-# The top is read from its latest layout, placed now and routed later.
-TOP_LATEST_DEF = $(firstword $(wildcard $(TOP)/final.def $(TOP)/cts.def $(TOP)/place.def))
-TOP_LATEST_DB = $(firstword $(wildcard $(TOP)/final.odb $(TOP)/cts.odb $(TOP)/place.odb))
+# The top is read from its routed layout, and the checks fail without it.
+TOP_LATEST_DEF = $(wildcard $(TOP)/final.def)
+TOP_LATEST_DB = $(wildcard $(TOP)/final.odb)
 
 .PHONY: balance-tile slvt fanout-top flat-timing figures
 
@@ -156,19 +160,19 @@ balance-tile:
 	  $(CHECK_STA) flow/checks/stage_balance.tcl 2>&1 | tee build/checks_balance/balance.log
 
 slvt:
-	test -n "$(TOP_LATEST_DEF)" || { echo "no layout of the top in $(TOP)"; exit 1; }
+	test -n "$(TOP_LATEST_DEF)" || { echo "no routed layout of the top in $(TOP)"; exit 1; }
 	mkdir -p build/checks_slvt
 	python3 flow/checks/slvt_share.py --level ssd_tile=$(CHECK_TILE_FINAL) --level capella_ssd=$(TOP_LATEST_DEF) \
 	  $(addprefix --lef ,$(CHECK_LEFS)) 2>&1 | tee build/checks_slvt/slvt.log
 
 fanout-top:
-	test -n "$(TOP_LATEST_DEF)" || { echo "no layout of the top in $(TOP)"; exit 1; }
+	test -n "$(TOP_LATEST_DEF)" || { echo "no routed layout of the top in $(TOP)"; exit 1; }
 	mkdir -p build/checks_fanout
 	python3 flow/checks/tile_fanout.py $(TOP_LATEST_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
 	  $(addprefix --liberty ,$(CHECK_KIND_LIBS)) 2>&1 | tee build/checks_fanout/fanout.log
 
 figures:
-	test -n "$(TOP_LATEST_DEF)" || { echo "no layout of the top in $(TOP)"; exit 1; }
+	test -n "$(TOP_LATEST_DEF)" || { echo "no routed layout of the top in $(TOP)"; exit 1; }
 	mkdir -p build/checks_figures
 	python3 flow/checks/utilization.py --tile $(CHECK_TILE_DEF) --top $(TOP_LATEST_DEF) \
 	  $(addprefix --lef ,$(CHECK_LEFS)) --tile-target $(TILE_UTILIZATION) 2>&1 | tee build/checks_figures/utilization.log
@@ -179,17 +183,18 @@ figures:
 	done
 
 # FLAT TIMING
-# The top's netlist is linked with eight copies of the tile's, one session for
-# each corner and mode. Until the top is routed, TOP_SPEF_SS and TOP_SPEF_FF
-# stay empty: the runs then time the placed top without parasitics and fail.
-TOP_SPEF_SS ?=
-TOP_SPEF_FF ?=
+# The top's routed netlist is linked with eight copies of the tile's, one
+# session for each corner and mode, with the parasitics that the sign-off
+# runs of both levels extracted.
+CHECK_SIGNOFF_TOP ?= build/signoff/capella_ssd
+TOP_SPEF_SS ?= $(CHECK_SIGNOFF_TOP)/parasitics/SS.spef
+TOP_SPEF_FF ?= $(CHECK_SIGNOFF_TOP)/parasitics/FF.spef
 FLAT := build/checks_flat
 
 # The top's database is read as it stands and is no prerequisite, so that
 # these runs never start the top's flow.
 flat-timing:
-	test -n "$(TOP_LATEST_DB)" || { echo "no database of the top in $(TOP)"; exit 1; }
+	test -n "$(TOP_LATEST_DB)" || { echo "no routed database of the top in $(TOP)"; exit 1; }
 	mkdir -p $(FLAT)
 	NETLIST_DB=$(TOP_LATEST_DB) NETLIST_FILE=$(FLAT)/capella_ssd.v \
 	  $(call pnr,flow/write_netlist.tcl,$(FLAT)/netlist.log) > /dev/null
@@ -205,32 +210,39 @@ flat-timing:
 	exit $$status
 
 # ALL
-# CI runs the function checks, the tile flow to its views, the top flow
-# through placement and the checks that need no sign-off run. The stage
-# balance, the clock figures and flat timing read the sign-off runs of both
-# levels, so they follow them in make signoff. Until the top is routed the
-# fanout rule is judged on its placement and flat timing has no top
-# parasitics, so it fails there.
-CHECKS := model-test bench-tile bench-prescale bench-apb latency latency-lanes4 \
-          function-tile function-top tile tile-early top-early slack-check tile-equiv top-equiv \
-          top-check scan-tile scan-top xcheck slvt fanout-top
+# CI runs two groups side by side. The first holds the model, the unit and
+# latency benches, sign-off's function group with coverage and mutants, and
+# the four-state reset run. The second runs the flow of both levels through
+# detailed routing, sign-off's early checks of both placed layouts, the
+# floorplan check, the routed slack and router checks, the scan flushes,
+# the SLVT and fanout rules on the routed top, and equivalence of both
+# routed netlists. The stage balance, the clock figures and flat timing read
+# the sign-off runs of both levels, so they follow them in make signoff.
+CHECKS_FUNCTION := model-test bench-tile bench-prescale bench-apb latency latency-lanes4 \
+                   function-tile function-top xcheck
+CHECKS_LAYOUT := tile tile-early top-route top-early top-check slack-check scan-tile scan-top \
+                 slvt fanout-top tile-equiv top-equiv bumps-check
 
 test:
-	tests/run_checks.sh $(CHECKS)
+	tests/run_checks.sh "$(CHECKS_FUNCTION)" "$(CHECKS_LAYOUT)"
 
+# SIGN-OFF
+# Both levels are built to GDS and signed off one after the other, tile
+# first, then the project's own checks run on those results. The top runs
+# with four jobs, since its flat layout needs most of the machine's memory.
 SIGNOFF_CHECKS := signoff-tile signoff-top balance-tile figures flat-timing latency latency-lanes4 \
-                  scan-tile scan-top xcheck slvt fanout-top
+                  scan-tile scan-top xcheck slvt fanout-top handoff
 
 .PHONY: signoff signoff-tile signoff-top
 
 signoff-tile: tile
 	signoff run signoff/ssd_tile.toml -j 8
 
-signoff-top: top-place
-	signoff run signoff/capella_ssd.toml -j 8
+signoff-top: tile top-gds
+	signoff run signoff/capella_ssd.toml -j 4
 
 signoff:
-	tests/run_checks.sh $(SIGNOFF_CHECKS)
+	tests/run_checks.sh "$(SIGNOFF_CHECKS)"
 
 # README PICTURE
 # The small picture of the placed top that the README shows. The placer's
@@ -243,3 +255,16 @@ doc-images: $(TOP)/place.png $(TOP)/congestion.png $(TILE)/place.png
 	convert $(TOP)/place.png -resize 800x doc/images/capella_ssd_place.png
 	convert $(TOP)/congestion.png -resize 800x doc/images/capella_ssd_congestion.png
 	convert $(TILE)/place.png -resize 500x doc/images/ssd_tile_place.png
+
+# OUTLINE AT FREEZE
+# Each level's floorplan stage sizes its die from the synthesized netlist's
+# cell area at the utilization that the specification gives: the tile's
+# cells and scan flops over the core, the top's cells, tiles and budgeted
+# hold buffers over the core less the SRAMs, their halos and the keep-out.
+.PHONY: outline
+
+outline: $(TILE)/floorplan.odb $(TOP)/floorplan.odb
+	@awk '/^cell area/ {area = $$0} /^die/ {printf "ssd_tile     die %s x %s um, %.1f um2\n", $$2, $$4, $$2 * $$4} \
+	  /^utilization/ {print "ssd_tile     utilization " $$2 " %, " area}' $(TILE)/reports/floorplan.rpt
+	@awk '/^cells/ {area = $$0} /^outline/ {printf "capella_ssd  die %s x %s um, %.1f um2\n", $$2, $$4, $$2 * $$4} \
+	  /^utilization/ {print "capella_ssd  utilization " $$2 " %, " area}' $(TOP)/reports/floorplan.rpt

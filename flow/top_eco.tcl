@@ -1,0 +1,126 @@
+source flow/top_corners.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+source $::env(PNR_HOOKS)
+source $::env(PNR_TOP_HOOKS)
+source flow/timing_report.tcl
+source flow/tile_corner_report.tcl
+source flow/top_clock_taps.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $top_signal_layers -clock $top_signal_layers
+foreach {layer adjustment} $top_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set route_layers {-bottom_routing_layer M2 -top_routing_layer M7}
+
+# The nets named in the router's report, one list a marker.
+proc marker_nets {file} {
+  set markers {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      lappend markers [regexp -all -inline {net:(\S+)} $sources]
+    }
+  }
+  close $handle
+  return [lmap names $markers {lmap {all name} $names {set name}}]
+}
+
+# ROUTING ECO
+# The routed database may keep a few markers that the router's own rounds
+# did not open. The first round takes the signal nets of every marker (a
+# clock net only where a marker has no other), removes their wires and
+# routes them again around the wires that stay. Later rounds take every net
+# of the markers left, clocks too. Three rounds at most.
+set drc_file $build/reports/route_stage.drc.rpt
+set rerouted {}
+for {set round 1} {$round <= 3} {incr round} {
+  set markers [marker_nets $drc_file]
+  if {[llength $markers] == 0} {
+    break
+  }
+  set chosen {}
+  foreach names $markers {
+    set signals {}
+    set all {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend all $net
+      if {[$net getSigType] ne "CLOCK" && ![string match clknet* $name]} {
+        lappend signals $net
+      }
+    }
+    lappend chosen {*}[expr {$round == 1 && [llength $signals] > 0 ? $signals : $all}]
+  }
+  set chosen [lsort -unique $chosen]
+  if {[llength $chosen] == 0} {
+    error "ECO round $round: no net of the markers in $drc_file is in the design"
+  }
+  global_route -start_incremental
+  foreach net $chosen {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+  }
+  global_route -end_incremental
+  set_thread_count 8
+  detailed_route {*}$route_layers -output_drc $build/reports/route.drc.rpt -verbose 1
+  finish_route
+  set_thread_count 4
+  detailed_route {*}$route_layers -check_only -output_drc $build/reports/route.drc.rpt
+  puts "ECO round $round: [llength $chosen] nets routed again: [lmap net $chosen {$net getName}]"
+  set drc_file $build/reports/route.drc.rpt
+}
+if {$drc_file ne "$build/reports/route.drc.rpt"} {
+  file copy -force $drc_file $build/reports/route.drc.rpt
+}
+
+# FINAL DATABASE
+# Written ahead of extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# TIMING ON EXTRACTED WIRES
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+  puts "extraction refused: $message"
+  estimate_parasitics -global_routing
+} else {
+  write_spef $build/final.spef
+  read_spef $build/final.spef
+}
+timing_report $build/reports route
+corner_report $build/reports/route.corners.rpt
+early_pin_report $build/reports/route.early.rpt
+
+set drc [open $build/reports/route.drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $drc]]
+close $drc
+set unrouted 0
+foreach net [$block getNets] {
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getSigType] ni {POWER GROUND} && $pins > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set stage [open $build/reports/route_stage.rpt]
+regexp -line {^hold cells\s+(\d+)} [read $stage] -> hold_cells
+close $stage
+set report [open $build/reports/route.rpt w]
+puts $report "router violations  $violations"
+puts $report "unrouted nets      $unrouted"
+puts $report "hold cells         $hold_cells"
+puts $report "nets routed again  [llength [lsort -unique $rerouted]]"
+foreach corner {ss ff} {
+  puts $report [format "%-4s mean clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+close $report
