@@ -16,6 +16,8 @@ foreach {layer adjustment} $top_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set route_layers {-bottom_routing_layer M2 -top_routing_layer M7}
+set top_eco_shift 1.0              ;# um along the row, third round
+set top_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # The nets named in the router's report, one list a marker.
 proc marker_nets {file} {
@@ -30,12 +32,96 @@ proc marker_nets {file} {
   return [lmap names $markers {lmap {all name} $names {set name}}]
 }
 
+# The standard cells whose outline meets a marker's box, fill left out.
+proc cells_at {boxes} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    set outline [$inst getBBox]
+    foreach box $boxes {
+      lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+      if {[$outline xMin] <= $x2 && [$outline xMax] >= $x1 && [$outline yMin] <= $y2 && [$outline yMax] >= $y1} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+proc marker_boxes {file} {
+  set boxes {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $handle
+  return $boxes
+}
+
+# Moves each cell top_eco_shift um along its row, away from the nearer end
+# of the row, legalizes it with every other cell locked, and fills again.
+# Returns the signal nets of the moved cells.
+proc move_cells {cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  remove_fillers
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+        set site [[$row getSite] getWidth]
+        set shift [expr {round($::top_eco_shift * $dbu / $site) * $site}]
+        set width [[$inst getBBox] getDX]
+        set step [expr {[$box xMax] - ($x + $width) < $x - [$box xMin] ? -$shift : $shift}]
+        $inst setLocation [expr {$x + $step}] $y
+        puts "ECO: [$inst getName] moved [expr {double($step) / $dbu}] um"
+        break
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  filler_placement $::top_fill_cells
+  global_connect
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # ROUTING ECO
 # The routed database may keep a few markers that the router's own rounds
 # did not open. The first round takes the signal nets of every marker (a
 # clock net only where a marker has no other), removes their wires and
-# routes them again around the wires that stay. Later rounds take every net
-# of the markers left, clocks too. Three rounds at most.
+# routes them again around the wires that stay. The second takes every net
+# of the markers left, clocks too. The third moves the cells under the
+# markers left along their rows and reroutes all of their nets: a short
+# against the keep-out outlasted two rounds of rerouting alone (run
+# top_route, C).
 set drc_file $build/reports/route_stage.drc.rpt
 set rerouted {}
 for {set round 1} {$round <= 3} {incr round} {
@@ -60,10 +146,17 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend chosen {*}[expr {$round == 1 && [llength $signals] > 0 ? $signals : $all}]
   }
   set chosen [lsort -unique $chosen]
+  global_route -start_incremental
+  if {$round == 3} {
+    set moved [cells_at [marker_boxes $drc_file]]
+    if {[llength $moved] == 0} {
+      error "ECO round 3: no cell lies under the markers in $drc_file"
+    }
+    set chosen [lsort -unique [concat $chosen [move_cells $moved]]]
+  }
   if {[llength $chosen] == 0} {
     error "ECO round $round: no net of the markers in $drc_file is in the design"
   }
-  global_route -start_incremental
   foreach net $chosen {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
