@@ -66,15 +66,18 @@ proc pair_name {inst} {
 }
 
 # The tap whose arrival plus the delay behind it comes closest to the aim,
-# among those within reach of the pins. A far tap gives a long unbuffered
-# wire, whose delay grows faster than its length, so the reach doubles only
-# where no near tap comes within 15 ps.
-proc nearest_tap {taps x y aim behind} {
+# among those within reach of the pins and not excluded. A far tap needs
+# repeaters, so the reach doubles, up to eight times, only where no near
+# tap comes within 15 ps.
+proc nearest_tap {taps x y aim behind {slope 0.25} {exclude {}}} {
   set best ""
-  foreach reach [list $::top_tap_reach [expr {2 * $::top_tap_reach}] [expr {4 * $::top_tap_reach}]] {
+  foreach reach [list $::top_tap_reach [expr {2 * $::top_tap_reach}] [expr {4 * $::top_tap_reach}] [expr {8 * $::top_tap_reach}]] {
     set best_cost 1e9
     foreach tap $taps {
       lassign $tap net arrival points
+      if {[lsearch -exact $exclude $net] >= 0} {
+        continue
+      }
       set distance 1e9
       foreach {tx ty} $points {
         set span [expr {abs($tx - $x) + abs($ty - $y)}]
@@ -86,7 +89,7 @@ proc nearest_tap {taps x y aim behind} {
       if {$distance > $reach} {
         continue
       }
-      set error [expr {abs($arrival + $behind + 0.25 * $distance - $aim)}]
+      set error [expr {abs($arrival + $behind + $slope * $distance - $aim)}]
       set cost [expr {$error + 0.05 * $distance}]
       if {$cost < $best_cost} {
         set best [list $net $arrival $distance $near]
@@ -101,11 +104,53 @@ proc nearest_tap {taps x y aim behind} {
   return $best
 }
 
+# Buffers from a tap to the given clock pins: one at the tap and, where the
+# pins lie further than top_tap_segment from it, repeaters spaced evenly on
+# the way, so that no buffer drives a long wire. The first buffer takes the
+# given name and the repeaters that name after clock_repeater_; each drives
+# a net of its own name. Returns the buffers from the tap on.
+proc build_tap_chain {net near x y pins name} {
+  set block [ord::get_db_block]
+  foreach pin $pins {
+    [$block findITerm $pin] connect $net
+  }
+  lassign $near nx ny
+  set span [expr {abs($x - $nx) + abs($y - $ny)}]
+  set count [expr {max(1, int(ceil($span / $::top_tap_segment)))}]
+  set chain {}
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {double($index) / $count}]
+    set location [list [expr {$nx + $share * ($x - $nx)}] [expr {$ny + $share * ($y - $ny)}]]
+    set buffer_name [expr {$index == 0 ? $name : "clock_repeater_${name}_$index"}]
+    insert_buffer -buffer_cell $::top_tap_buffer -load_pins $pins -location $location \
+      -buffer_name $buffer_name -net_name $buffer_name
+    lappend chain [[[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput] getInst]
+  }
+  return $chain
+}
+
+# Takes a chain off again and leaves the pins on no net.
+proc remove_tap_chain {chain pins} {
+  set block [ord::get_db_block]
+  foreach pin $pins {
+    [$block findITerm $pin] disconnect
+  }
+  foreach buffer [lreverse $chain] {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 # Connects the clock pins of the given macros to a tap of the tree through
-# a buffer of their own. The buffer stands at the tap, so that the trunk
-# carries no long wire and the registers' arrival stays put. The delay behind
-# the tap is guessed first and then measured, and the buffer moves to
-# another tap until the pins land within a few ps of the aim.
+# a chain of buffers of their own. The first buffer stands at the tap, so
+# that the trunk carries no long wire and the registers' arrival stays put.
+# The delay behind the tap is guessed as top_tap_buffer_delay plus a slope
+# for each um to the pins; once a chain stands, the slope is measured, the
+# chain moves to the tap that the measured slope favours, and this repeats
+# until the pins land within a few ps of the aim.
 proc hang_on_tree {taps insts aim name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -122,55 +167,47 @@ proc hang_on_tree {taps insts aim name} {
   set x [expr {$sx / [llength $insts]}]
   set y [expr {$sy / [llength $insts]}]
   set behind $::top_tap_buffer_delay
-  lassign [nearest_tap $taps $x $y $aim $behind] net arrival distance near
-  foreach inst $insts {
-    [$inst findITerm clk] connect $net
-  }
-  insert_buffer -buffer_cell $::top_tap_buffer -load_pins $pins -location $near \
-    -buffer_name $name -net_name $name
-  set buffer [[[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput] getInst]
-  set input [$buffer findITerm A]
+  set slope $::top_tap_slope
+  lassign [nearest_tap $taps $x $y $aim $behind $slope] net arrival distance near
+  set chain [build_tap_chain $net $near $x $y $pins $name]
 
-  set best_net $net
-  set best_arrival $arrival
-  set best_near $near
-  set best_landed ""
+  set best ""
+  set tried {}
   for {set round 0} {$round < $::top_tap_rounds} {incr round} {
     estimate_parasitics -placement
     set landed [clock_arrival [lindex $pins 0] ss]
     if {$landed eq ""} {
       break
     }
-    if {$best_landed eq "" || abs($landed - $aim) < abs($best_landed - $aim)} {
-      set best_net $net
-      set best_arrival $arrival
-      set best_near $near
-      set best_landed $landed
+    lappend tried $net
+    if {$best eq "" || abs($landed - $aim) < abs([lindex $best 4] - $aim)} {
+      set best [list $net $arrival $distance $near $landed]
     }
     if {abs($landed - $aim) <= $::top_tap_tolerance} {
       break
     }
-    set behind [expr {$landed - $arrival - 0.25 * $distance}]
-    lassign [nearest_tap $taps $x $y $aim $behind] next arrival distance near
-    if {$next eq $net} {
+    set slope [expr {max(0.1, ($landed - $arrival - $behind) / max($distance, 1.0))}]
+    lassign [nearest_tap $taps $x $y $aim $behind $slope $tried] next arrival distance near
+    if {$next eq ""} {
       break
     }
-    $input disconnect
-    $input connect $next
-    $buffer setLocation {*}[lmap value $near {expr {round($value * $dbu)}}]
+    remove_tap_chain $chain $pins
     set net $next
+    set chain [build_tap_chain $net $near $x $y $pins $name]
   }
-  if {$net ne $best_net} {
-    $input disconnect
-    $input connect $best_net
-    $buffer setLocation {*}[lmap value $best_near {expr {round($value * $dbu)}}]
+  lassign $best best_net arrival distance best_near landed
+  if {$best_net ne $net} {
+    remove_tap_chain $chain $pins
+    set net $best_net
+    set chain [build_tap_chain $net $best_near $x $y $pins $name]
+    estimate_parasitics -placement
+    set landed [clock_arrival [lindex $pins 0] ss]
   }
-  set net $best_net
-  set arrival $best_arrival
-  set landed $best_landed
-  set_dont_touch [$buffer getName]
-  puts [format "%s: tap %s at %.1f ps, pins at %.1f ps for an aim of %.1f ps" \
-    $name [$net getName] $arrival $landed $aim]
+  foreach buffer $chain {
+    set_dont_touch [$buffer getName]
+  }
+  puts [format "%s: tap %s at %.1f ps, %d buffers, pins at %.1f ps for an aim of %.1f ps" \
+    $name [$net getName] $arrival [llength $chain] $landed $aim]
 }
 
 # Arrival at every SRAM and tile clock pin against the registers' mean.
@@ -235,7 +272,7 @@ proc retune_early_taps {sram_early tile_insertion} {
   set dbu [$block getDbUnitsPerMicron]
   set mean [mean_clock_arrival clk ss]
   set taps [lmap tap [clock_taps clk ss] {
-    expr {[regexp {^(sram|tile)_clk_} [[lindex $tap 0] getName]] ? [continue] : $tap}
+    expr {[regexp {^((sram|tile)_clk_|clock_repeater_)} [[lindex $tap 0] getName]] ? [continue] : $tap}
   }]
   foreach inst [$block getInsts] {
     if {![regexp {^(sram|tile)_clk_} [$inst getName] -> kind]} {
@@ -244,14 +281,35 @@ proc retune_early_taps {sram_early tile_insertion} {
     set aim [expr {$mean - ($kind eq "sram" ? $sram_early : $tile_insertion)}]
     set input [$inst findITerm A]
     set output [$inst findITerm Y]
+    # The first load places the tap; the macro pin behind the repeaters
+    # gives the arrival.
     set pin ""
-    foreach load [[$output getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        set pin [[$load getInst] getName]/[[$load getMTerm] getName]
-        lassign [$load getAvgXY] ok x y
+    set first ""
+    set net [$output getNet]
+    while {$pin eq ""} {
+      set next ""
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {$first eq ""} {
+          set first $load
+        }
+        if {[string match clock_repeater_* [[$load getInst] getName]]} {
+          set next [[[$load getInst] findITerm Y] getNet]
+        } else {
+          set pin [[$load getInst] getName]/[[$load getMTerm] getName]
+        }
         break
       }
+      if {$next eq "" && $pin eq ""} {
+        break
+      }
+      if {$next ne ""} {
+        set net $next
+      }
     }
+    lassign [$first getAvgXY] ok x y
     set x [expr {double($x) / $dbu}]
     set y [expr {double($y) / $dbu}]
     set landed [clock_arrival $pin ss]

@@ -35,12 +35,17 @@ estimate_parasitics -placement
 
 # EARLY TAPS
 # Each SRAM pair and each tile takes its own buffer, fed from the branch of
-# the tree nearest to it whose arrival at SS lies closest to its aim.
+# the tree nearest to it whose arrival at SS lies closest to its aim, with
+# repeaters on the way where that branch is far. With one buffer alone the
+# C pairs and the far tiles found no branch early enough near them, and
+# landed 20 to 100 ps late (run top_route, C).
 set top_tap_buffer BUFx8_ASAP7_75t_L
 set top_tap_buffer_delay 60.0      ;# ps at SS, first guess of buffer and wire
-set top_tap_rounds 4
+set top_tap_rounds 6
 set top_tap_reach 60.0             ;# um
 set top_tap_tolerance 6.0          ;# ps
+set top_tap_segment 50.0           ;# um of wire at most behind a buffer
+set top_tap_slope 0.7              ;# ps for each um to the pins, first guess
 set ::clock_tree_built 1
 set mean_ss [mean_clock_arrival clk ss]
 set taps [clock_taps clk ss]

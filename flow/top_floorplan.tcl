@@ -224,12 +224,17 @@ foreach layer $top_keepout_layers {
 }
 
 # ROWS
-# Rows stop at the SRAM halos, the tile halos and the keep-out. A row piece
+# Rows stop at the SRAM halos, the tile halos and top_keepout_row_guard short
+# of the keep-out, since a cell against it has its pins under the routing
+# blockages above M2 and left a short on M2 that rerouting did not open
+# (run top_route, C). A row piece
 # narrower than top_row_min_width (beside the keep-out) is dropped, since no
 # strap would reach its rails. On an SRAM's pin side the rows stop a small
 # gap short of it, because rails that end within a site of the macro's
 # obstruction break the spacing rule on M1 and M2.
-set blocked [list [list [um $x1] [um $y1] [um $x2] [um $y2]]]
+set row_guard [um $top_keepout_row_guard]
+set blocked [list [list [expr {[um $x1] - $row_guard}] [expr {[um $y1] - $row_guard}] \
+  [expr {[um $x2] + $row_guard}] [um $y2]]]
 set sram_halo [um $halo]
 set pin_gap [um $top_sram_pin_gap]
 foreach sram $srams {

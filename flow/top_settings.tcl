@@ -18,6 +18,7 @@ set top_row_min_width 5.0
 set top_keepout_size 40.0
 set top_keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 set top_keepout_guard 0.5
+set top_keepout_row_guard 1.0      ;# rows stop this far from the keep-out
 set top_apb_width 36.0             ;# west end of the south band channel
 
 # PINS
