@@ -230,7 +230,7 @@ $(TOP)/floorplan.stamp: FORCE | build/.exists $(TOP)/synth.v
 
 # The tile's views come from the tile flow: their content is in the stamp,
 # but they are no prerequisite, so that the top never starts the tile flow.
-$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth.v
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	mkdir -p $(TOP)/reports $(TOP)/logs
 	$(call pnr,flow/top_floorplan.tcl,$(TOP)/logs/floorplan.log)
 	cat $(TOP)/reports/floorplan.rpt
