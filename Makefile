@@ -263,6 +263,10 @@ $(TOP)/place.png: $(TOP)/place.odb flow/top_layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP)/place.def LAYOUT_IMAGE=$@ \
 	  openroad -threads 4 -no_splash -exit flow/top_layout_image.tcl > $(TOP)/logs/image.log 2>&1
 
+$(TOP)/final.png: $(TOP)/final.odb flow/top_layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP)/final.def LAYOUT_IMAGE=$@ LAYOUT_SIGNALS=1 \
+	  openroad -threads 4 -no_splash -exit flow/top_layout_image.tcl > $(TOP)/logs/final_image.log 2>&1
+
 $(TOP)/check_floorplan.log: $(TOP)/place.odb flow/check_floorplan.py flow/top_settings.tcl
 	status=0; python3 flow/check_floorplan.py $(TOP)/place.def $(addprefix --lef ,$(TOP_CHECK_LEFS)) \
 	  > $@.new || status=$$?; cat $@.new; test $$status -eq 0

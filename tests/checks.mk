@@ -250,8 +250,9 @@ signoff:
 # and is then scaled down.
 .PHONY: doc-images
 
-doc-images: $(TOP)/place.png $(TOP)/congestion.png $(TILE)/place.png
+doc-images: $(TOP)/place.png $(TOP)/congestion.png $(TILE)/place.png $(TOP)/final.png
 	mkdir -p doc/images
+	convert $(TOP)/final.png -resize 1000x doc/images/capella_ssd_route.png
 	convert $(TOP)/place.png -resize 800x doc/images/capella_ssd_place.png
 	convert $(TOP)/congestion.png -resize 800x doc/images/capella_ssd_congestion.png
 	convert $(TILE)/place.png -resize 500x doc/images/ssd_tile_place.png

@@ -13,6 +13,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?([^;]+);", re.M)
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 
 
 def read_module(path, top):
@@ -34,7 +35,14 @@ def read_module(path, top):
         if cell in {"input", "output", "inout", "wire", "assign"}:
             continue
         instances[name] = (cell, bit_pins(CONNECTION.findall(pins)))
-    return ports, instances
+
+    # A port driven through an assign, as the layout netlist writes an
+    # output whose driver's net has another name, is read as a load of
+    # that net.
+    aliases = {}
+    for target, source in ASSIGN.findall(body):
+        aliases.setdefault(source, []).append(target)
+    return ports, instances, aliases
 
 
 # A bus pin given as a concatenation becomes one pin a bit, most
@@ -68,7 +76,7 @@ def read_block(folder):
 
 # From a net, through buffers and inverters, to every scan input or scan
 # output it reaches, with the inversions on the way.
-def scan_loads(net, readers, instances, blocks, scan_outputs):
+def scan_loads(net, readers, instances, blocks, scan_outputs, aliases):
     found = []
     pending = [(net, 0)]
     seen = set()
@@ -79,6 +87,8 @@ def scan_loads(net, readers, instances, blocks, scan_outputs):
         seen.add(current)
         if current in scan_outputs:
             found.append(("port", current, inversions))
+        for target in aliases.get(current, []):
+            pending.append((target, inversions))
         for name, pin in readers.get(current, []):
             cell, pins = instances[name]
             if SCAN_FLOP.match(cell) and pin == "SI":
@@ -92,7 +102,7 @@ def scan_loads(net, readers, instances, blocks, scan_outputs):
     return found
 
 
-def trace(ports, instances, blocks, scan_in, scan_out, selected):
+def trace(ports, instances, aliases, blocks, scan_in, scan_out, selected):
     readers = reader_map(instances, blocks)
     chains = ports[scan_in][1] or 1
     names_in = [f"{scan_in}[{c}]" if ports[scan_in][1] else scan_in for c in range(chains)]
@@ -108,7 +118,7 @@ def trace(ports, instances, blocks, scan_in, scan_out, selected):
         length = 0
         inversions = 0
         while True:
-            loads = scan_loads(net, readers, instances, blocks, scan_outputs)
+            loads = scan_loads(net, readers, instances, blocks, scan_outputs, aliases)
             if len(loads) != 1:
                 where = flops[-1] if flops else names_in[chain]
                 targets = ", ".join(str(load[1]) for load in loads) or "nothing"
@@ -216,8 +226,8 @@ def main():
         first, last = (int(end) for end in args.chains.split("-"))
         selected = range(first, last + 1)
 
-    ports, instances = read_module(args.netlist, args.top)
-    results, total, problems = trace(ports, instances, blocks, args.scan_in, args.scan_out, selected)
+    ports, instances, aliases = read_module(args.netlist, args.top)
+    results, total, problems = trace(ports, instances, aliases, blocks, args.scan_in, args.scan_out, selected)
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

@@ -72,6 +72,37 @@ foreach side {max min} {
 }
 puts [format "%-6s %-6s %10.1f %10.1f %10.1f %10.1f" $corner $mode {*}$figures]
 
+# CLOCK INSERTION DELAY AND SKEW
+# In the functional mode, for the registers on clk: the top's own, the
+# tiles', and all of them. Each register takes the midpoint of its early
+# and late arrival, so the derates do not show as skew.
+if {$mode eq "func" && $routed} {
+  set groups [dict create top {} tiles {} all {}]
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      error "[get_full_name $pin] has no clock arrival"
+    }
+    set arrival [expr {($early + $late) / 2}]
+    dict lappend groups [expr {[string match u_tile* [get_full_name $pin]] ? "tiles" : "top"}] $arrival
+    dict lappend groups all $arrival
+  }
+  puts ""
+  puts [format "%-6s %-12s %9s %9s %9s %9s %9s" corner "clk at" registers "min ps" "mean ps" "max ps" "skew ps"]
+  foreach group {top tiles all} {
+    set arrivals [dict get $groups $group]
+    if {![llength $arrivals]} {
+      error "no register of the $group is clocked by clk"
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "%-6s %-12s %9d %9.1f %9.1f %9.1f %9.1f" $corner "clock $group" [llength $arrivals] \
+      $low $mean $high [expr {$high - $low}]]
+  }
+}
+
 foreach side {max min} {
   report_checks -path_delay $side -group_path_count 3 -format end -digits 1
 }
