@@ -82,9 +82,13 @@ First review
      - SRAM clock pins clocked early, tile clock pins driven early by the
        tile's insertion delay, hold buffers in the cell budget.
      - hold report at FF after the clock tree; flat timing. The tile met
-       hold at FF with 2,114 hold cells. The top's first tree needed about
-       20,000, most on scan and operand-input paths, so the case is still
-       open there (run ``top_first_route``).
+       hold at FF with 2,115 hold cells (1,360 after the tree, 380 after
+       global routing, 375 after detailed routing; run ``tile_signoff``).
+       The top's first tree needed about 20,000 (run ``top_first_route``).
+       With the SRAMs and tiles hung early on repeated branches of the tree
+       and the scan chains ordered by clock leaf, the routed top met hold
+       with 6,536 (2,483, 3,510 and 543; run ``top_route``, D), against
+       2,000 counted in the floorplan's height.
    * - 11
      - The throughput goal holds only at LANES = 8.
      - minor

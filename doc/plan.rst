@@ -383,6 +383,34 @@ pins                                      direction  max ps  min ps
 ``dr_data``, ``scan_out``                 out        250     -10
 ========================================  =========  ======  ======
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in this section. A
+later change of a file under ``rtl/`` needs a reason from a report, a review
+or a failing test, written in its commit message.
+
+The outline at freeze follows from the frozen RTL's own synthesized areas
+and the utilization rule of the requirements, as the floorplan scripts of
+both levels (``flow/tile_floorplan.tcl`` and ``flow/top_floorplan.tcl``)
+compute it at every run; ``make outline`` prints it from their reports.
+
+===========  ==================  ============  ===============  ===========================
+level        die (um)            area (um2)    utilization      cell area counted
+===========  ==================  ============  ===============  ===========================
+ssd_tile     83.970 x 83.970     7,051.0       67.6% (68%)      4,467.1 um2 with scan flops
+capella_ssd  474.012 x 317.520   150,508.3     62.0% (62%)      12,669 um2 of own cells
+                                                                with scan flops, eight
+                                                                tiles, 2,000 hold BUFx2
+===========  ==================  ============  ===============  ===========================
+
+The tile's figure is its cell area over its core (81.270 um square, with
+a margin of five rows on every side to the die edge); it lands at 67.6%
+rather than 68% because the core's side is rounded up to whole rows.
+The top's is the area of its own cells and the eight tiles over the core
+less the SRAMs, their halos and the keep-out; its width is set by the SRAM
+band and its height by the rule.
+
 Top floorplan
 -------------
 
