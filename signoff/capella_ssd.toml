@@ -77,6 +77,36 @@ modes = ["shift"]
 input_ns = [0.0, 0.430]
 output_ns = [0.0, 0.380]
 
+# RTL COMPARISON
+[[retimed]]
+registers = ["u_prescale.*"]
+reason = "prescale keeps its stages in unpacked arrays (delay_valid, the g_delay data, the scaler's product, product_exponent and product_power), whose elements the rtl check did not pair with the netlist's registers of the same names: 1,136 were left unmatched and 3,145 behind them differed. The synthesized netlist is proved equal to the RTL by the project's equivalence check (make top-equiv, exit 0), and the layout netlist equal to the synthesized one register by register"
+
+# CROSSINGS
+# Between clk and apb_clk, as the plan's section on clocks and resets and
+# the interface note's APB section describe them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge", "u_apb.control_enable", "u_apb.core_reset_flag", "u_apb.request"]
+reason = "single-bit levels, each into a two-stage sync_bit: the snapshot request and its acknowledge (a toggle handshake), CONTROL.enable, and the core-reset flag, which stays high for 64 clk cycles after the core reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the core reset input into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb.u_apb_reset_sync.stage1", "u_apb.u_apb_reset_sync.stage2"]
+reason = "the APB reset input into its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_events", "u_apb.held_segments", "u_apb.held_length", "u_apb.held_dropped", "u_apb.held_busy"]
+reason = "held data of the snapshot handshake: the core loads these registers only when it toggles request and holds them until the acknowledge has come back; the APB side takes them only in the cycle after the synchronized request differs from its acknowledge"
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
