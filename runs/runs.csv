@@ -22,3 +22,12 @@ tile_signoff,2026-12-21,ssd_tile,signoff,45.0,0.0,8.2,,0,4865,27283,SIGNOFF PASS
 top_first_route,2026-12-21,capella_ssd,cts,-50.0,-725.5,5.5,,,15944,105704,SRAMs 82 to 114 ps and tiles 137 to 171 ps early at SS; setup at SS and hold at FF in one session; 11459 hold cells
 top_first_route,2026-12-21,capella_ssd,groute,-190.0,-5107.7,8.5,153,,16917,116008,beat buses to the port strips; clock mean 504 ps at SS after routing; 8504 hold cells more; detailed route not run
 top_first_route,2026-12-21,capella_ssd,groute,-142.0,-5126.4,5.1,153,,16919,116586,SRAM and tile buffers moved to new taps on the routed estimate; 8917 hold cells more; 54 slew misses; detailed route not run
+top_route,2026-12-21,capella_ssd,groute,0.6,,6.1,86,,,,run A: chains ordered by leaf and delay cells for hold; 7493 hold cells; detailed route left 2490 markers (rails against the SRAM pin sides)
+top_route,2026-12-21,capella_ssd,groute,-48.5,-148.9,6.1,244,,,,run B: rows short of the SRAM pin sides; the incremental route after repair rerouted nothing and detailed routing did not converge (19800 markers after four passes)
+top_route,2026-12-21,capella_ssd,groute,-5.8,-5.8,2.4,315,,,,run C: full second global route; 13205 hold cells; early clock pins of the C pairs and u_tile5 far off their aims
+top_route,2026-12-21,capella_ssd,route,10.7,0.0,7.8,,0,16484,112643,run C after the ECO: one short against the keep-out mended by moving one register 1 um; extracted
+top_route,2026-12-21,capella_ssd,place,39.8,0.0,-9.5,,,,,run D: rows 1 um short of the keep-out; ideal clock
+top_route,2026-12-21,capella_ssd,cts,11.5,0.0,5.6,,,,,run D: early clock buffers with repeaters; 2483 hold cells
+top_route,2026-12-21,capella_ssd,groute,3.2,0.0,3.0,158,,,,run D: 3510 hold cells more
+top_route,2026-12-21,capella_ssd,route,20.1,0.0,8.8,,0,15277,101637,run D: no marker after the first detailed route; 543 hold cells more; extracted; 6536 hold cells in all
+tile_signoff,2026-12-21,ssd_tile,signoff,46.3,0.0,8.0,,0,4865,27284,SIGNOFF PASS: 27 checks passed on the tile rerouted in full after repair

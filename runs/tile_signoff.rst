@@ -41,3 +41,46 @@ come, and flat timing across both levels. The drc check reads the kit's
 deck as the sign-off command runs it. The RTL is not frozen, so a later RTL
 change at the top needs this run again, because the tile's bench and
 gate-level runs include the top's RTL.
+
+Second whole run
+----------------
+
+The tile was routed again after both global routes were made full ones
+(run ``top_route``, C, changed ``flow/tile_groute.tcl``), and the top's RTL
+gained the writer's select copies. The first whole run on that layout failed
+gate-level simulation in all 18 items, for the same kind of reason as
+before: the new ``select_copies_agree`` assertion in the writer judged
+power-up values at the first edge. With the property judged one edge after
+each attempt starts, gate-level simulation alone passed 18 of 18, and the
+whole run gave (excerpt, in the order printed):
+
+::
+
+   PASS  slack        30 of 30 items passed, 258 s
+   PASS  ir           2 of 2 items passed, 1158 s
+   PASS  bench        12 of 12 items passed, 1268 s
+   PASS  rtl          6 of 6 items passed, 1278 s
+         note: not a full proof: 200 of 22211 compare points rest on 20000 random cycles
+   PASS  gatesim      18 of 18 items passed, 1608 s
+   PASS  drc          3 of 3 items passed, 1639 s
+         note: the deck ran on 36 of the die's 81 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1745 s
+   SIGNOFF PASS ssd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+==========================  ================
+figure                      second run
+==========================  ================
+setup slack at SS           +46.3 ps
+hold slack at FF            +8.0 ps
+IR drop                     0.30% (2.07 mV)
+power at TT                 10.59 mW
+routed cells                27,284
+utilization, routed         74.1%
+clock insertion at SS, FF   165.1 ps, 97.5 ps (mean), skew 20.1 ps at SS
+lines and branches covered  100% and 100%
+mutants caught              90% and 80%
+==========================  ================
+
+The run took 29 min 13 s with four jobs. The drc check reads 36 of 81
+windows of the die, as the sign-off command draws them; the other 45 were
+not checked in this run.
