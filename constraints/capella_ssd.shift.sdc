@@ -55,10 +55,11 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # RESETS
 # Both resets are asserted asynchronously and released through a reset
-# synchronizer. The zero delay only gives each pin its clock; the bound
-# below limits the wire to the synchronizer.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+# synchronizer. The zero delay only gives each pin its clock, at the clock's
+# ideal edge, as in the functional mode, so that the bound below limits the
+# wire to the synchronizer and not the tree's latency as well.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 
 # An asynchronous reset pin has no hold relation to either clock; its
 # delay to the synchronizer is bounded instead.

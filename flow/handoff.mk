@@ -45,7 +45,9 @@ $(TOP_VIEWS) &: $(TOP)/views.stamp
 
 # HAND-OFF
 # The set that goes to the cluster, under the names of the levels, with a
-# list of sha256 sums. It is gathered afresh on every call.
+# list of sha256 sums. It is gathered afresh on every call. The SDCs source
+# the sign-off command's SDC helper (/opt/signoff/sdc.tcl) for their port
+# budgets, so a receiving flow needs that command installed.
 HANDOFF := build/handoff
 HANDOFF_SDC := constraints/ssd_tile.func.sdc constraints/ssd_tile.shift.sdc \
                constraints/capella_ssd.func.sdc constraints/capella_ssd.shift.sdc
@@ -55,6 +57,7 @@ handoff: $(TOP)/final.gds $(TOP_VIEWS) | build/.exists
 	mkdir -p $(HANDOFF)
 	cp $(TILE_GDS) $(HANDOFF)/ssd_tile.gds
 	cp $(TILE_LEF) $(HANDOFF)/ssd_tile.lef
+	cp $(TILE_LIB) $(TOP_FF_TILE_LIB) $(HANDOFF)/
 	cp $(TILE)/final.v $(HANDOFF)/ssd_tile.v
 	cp $(TOP)/final.gds $(HANDOFF)/capella_ssd.gds
 	cp $(TOP_VIEWS) $(HANDOFF)/
