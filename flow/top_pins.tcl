@@ -23,6 +23,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The south pins keep two tile halos from the tiles: a pin within the halo
+# left its wire on M4 too close to u_tile3's obstruction (run top_route, E).
+set pin_margin [expr {round(2 * $top_tile_halo * $dbu)}]
+set gap_west [expr {$gap_west + $pin_margin}]
+set gap_east [expr {$gap_east - $pin_margin}]
+
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {

@@ -402,6 +402,12 @@ stitch_top_chains $top_scan_chains $top_apb_scan_chain
 # PINS
 source flow/top_pins.tcl
 
+# PORT BUFFERS
+# Every port meets a buffer of its own, placed at the pin. Sign-off's
+# electrical check found 22 ports into logic and 7 into tile pins with
+# none (run top_route, D), where repair had buffered the other 859.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
 # REPAIR
 # Slew and load keep a fifth of their limits in hand for the detours of
 # routing, since the long nets between the gaps, the leaves and the port
