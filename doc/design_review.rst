@@ -87,7 +87,7 @@ First review
        The top's first tree needed about 20,000 (run ``top_first_route``).
        With the SRAMs and tiles hung early on repeated branches of the tree
        and the scan chains ordered by clock leaf, the routed top met hold
-       with 6,536 (2,483, 3,510 and 543; run ``top_route``, D), against
+       with 6,699 (2,310, 3,896 and 493; run ``top_route``, F), against
        2,000 counted in the floorplan's height.
    * - 11
      - The throughput goal holds only at LANES = 8.

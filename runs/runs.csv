@@ -31,3 +31,7 @@ top_route,2026-12-21,capella_ssd,cts,11.5,0.0,5.6,,,,,run D: early clock buffers
 top_route,2026-12-21,capella_ssd,groute,3.2,0.0,3.0,158,,,,run D: 3510 hold cells more
 top_route,2026-12-21,capella_ssd,route,20.1,0.0,8.8,,0,15277,101637,run D: no marker after the first detailed route; 543 hold cells more; extracted; 6536 hold cells in all
 tile_signoff,2026-12-21,ssd_tile,signoff,46.3,0.0,8.0,,0,4865,27284,SIGNOFF PASS: 27 checks passed on the tile rerouted in full after repair
+top_route,2026-12-21,capella_ssd,groute,-2.0,-2.0,-5.1,410,,,,run E: a buffer at every port; the rst_n pin within u_tile3's halo left one M4 spacing marker that the ECO could not mend
+top_route,2026-12-21,capella_ssd,groute,-28.8,-79.0,-3.3,293,,,,run F: south pins two tile halos clear of the tiles; 6206 hold cells by here
+top_route,2026-12-21,capella_ssd,route,5.9,0.0,11.0,,0,15359,101573,run F: no marker after the first detailed route; 493 hold cells more; extracted; 6699 hold cells in all
+tile_signoff,2026-12-21,ssd_tile,signoff,46.3,0.0,8.0,,0,4865,27284,SIGNOFF PASS: 27 checks passed on the frozen RTL with the tile assertions gated by reset

@@ -84,3 +84,14 @@ mutants caught              90% and 80%
 The run took 29 min 13 s with four jobs. The drc check reads 36 of 81
 windows of the die, as the sign-off command draws them; the other 45 were
 not checked in this run.
+
+Third whole run
+---------------
+
+The tile's assertions were then gated by four edges of reset in a row
+(their first gating, by any low reset, still let random pipeline values
+through in the top's gate-level runs). The tile's synthesized netlist and
+layout stayed the same byte for byte, and the whole run on that RTL gave
+SIGNOFF PASS again, 27 checks passed, with the same figures as the second
+run (setup +46.3 ps at SS, hold +8.0 ps at FF, IR drop 0.30%), in 39 min 35
+s with four jobs beside the top's first whole run.

@@ -20,6 +20,8 @@ C     both levels route globally in full a second time after the
       stage
 D     rows stop 1 um short of the keep-out; early clock buffers get
       repeaters on the way to far macros
+E     a buffer at every port, placed at its pin
+F     south pins two tile halos clear of the tiles
 ====  ==================================================================
 
 Run A
@@ -121,3 +123,32 @@ the top ended with no marker, so the ECO stage had nothing to do.
 
 The whole top, from the floorplan through GDS and both views, took 16 min
 46 s; a second build of the same commit gave the same reports.
+
+Runs E and F
+------------
+
+Sign-off's electrical check on run D's layout found 22 ports that met
+logic and 7 that met tile pins with no buffer between, so run E puts a
+BUFx2 at every port once the pins are placed (572 inputs and 314 outputs).
+Its global route read -2.0 ps and -5.1 ps with 410 tracks over, and its
+detailed route left one spacing marker on M4 between ``rst_n``'s wire and
+``u_tile3``: the pin stood at x = 180.012 um, within the tile's 1 um halo.
+Two ECO rounds rerouted the net to the same place, and the third found no
+cell under the marker and stopped the stage, as it is written to. Run F
+keeps the south pins two halos from the tiles.
+
+=====================  =========  =========  ===========  ==================
+run F stage            setup ps   hold ps    hold cells   notes
+=====================  =========  =========  ===========  ==================
+placement, ideal       +37.7      +16.1
+clock tree             +1.0       +7.4       2,310
+global route           -28.8      -3.3       3,896        293 tracks over;
+                                                          TNS -79.0 ps
+detailed route and     +5.9       +11.0      493          extracted; no
+ECO                                                       marker, no
+                                                          unrouted net
+=====================  =========  =========  ===========  ==================
+
+Run F is the layout that goes to sign-off: 101,573 placed cells with taps
+(15,359 um2), 6,699 hold cells in all, the SRAM pins 102 to 134 ps and the
+tile pins 137 to 174 ps early at SS after routing.
