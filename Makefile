@@ -161,7 +161,7 @@ $(TILE)/place.png: $(TILE)/place.odb flow/layout_image.tcl
 	  openroad -threads 4 -no_splash -exit flow/layout_image.tcl 2>&1 | tee $(TILE)/logs/image.log
 
 tile-early: $(TILE)/place.odb
-	signoff run signoff/ssd_tile.toml -j 4 --early $(TILE)/place.def
+	signoff run signoff/ssd_tile.toml -j 4 --early $(TILE)/place.def --out build/signoff/ssd_tile.early
 
 # TOP
 # The tiles stay black boxes until their timing views are built.
