@@ -205,7 +205,7 @@ flat-timing:
 	  CHECK_CORNER=$$1 CHECK_MODE=$$2 CHECK_TOP_SPEF=$$3 CHECK_TOP_NETLIST=$(FLAT)/capella_ssd.v \
 	    CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TILE_SPEF=$(CHECK_TILE_SPEF)/$${1^^}.spef SRAM_LIB=$(SRAM_LIB) \
 	    $(CHECK_STA) flow/checks/flat_timing.tcl > $(FLAT)/$$1_$$2.log 2>&1 || status=1; \
-	  grep -E '^(top |tile |constraints|corner|ss |ff |PASS|FAIL|Error)' $(FLAT)/$$1_$$2.log; \
+	  grep -E '^(top |tile |constraints|corner|parasitics|ss |ff |PASS|FAIL|Error)' $(FLAT)/$$1_$$2.log; \
 	done; \
 	exit $$status
 

@@ -56,7 +56,7 @@ foreach tile $tiles {
 }
 if {$routed} {
   read_spef $top_spef
-  require_parasitics
+  require_parasitics [lmap tile $tiles {get_full_name $tile}]
 }
 
 # SLACK
