@@ -73,4 +73,41 @@ and was removed.
 Second whole run
 ----------------
 
-SECOND_RUN
+On the layout of run ``top_route``, F (port buffers, south pins clear of
+the tiles), with the configuration and RTL of the mends above, eight jobs,
+started at 18:13 after the tile's third whole run had passed. Reported at
+the time of this record (1 h 6 min in; the drc check had run 77 of its 308
+windows, and grid, macros, drc, ir, routing, clocks, sdc, constrained,
+exceptions, levels, goals and record had not reported):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 102 s
+   PASS  structure    7 of 7 items passed, 116 s
+   PASS  design       14 of 14 items passed, 134 s
+   PASS  bench        13 of 13 items passed, 156 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     4 of 4 items passed, 218 s
+   PASS  equiv        6 of 6 items passed, 284 s
+   PASS  crossings    6 of 6 items passed, 320 s
+   PASS  placement    4 of 4 items passed, 435 s
+   PASS  gatesim      18 of 18 items passed, 663 s
+   PASS  mutants      2 of 2 items passed, 913 s
+   PASS  rtl          7 of 7 items passed, 1764 s
+   PASS  power        4 of 4 items passed, 2292 s
+   PASS  lvs          7 of 7 items passed, 3371 s
+   FAIL  electrical   12 of 13 items passed, 3942 s
+   PASS  parasitics   3 of 3 items passed, 3947 s
+   PASS  slack        42 of 42 items passed, 3953 s
+   PASS  corners      11 of 11 items passed, 3953 s
+
+Worst slack by the run's timer: functional mode +24.5 ps setup at SS and
++9.5 ps hold at FF; shift mode +4.67 ns and +9.5 ps. All six items that
+failed in the first run pass here but one item of electrical:
+``scan_out[19]`` meets logic with no buffer, because the leaf ordering of
+the scan chains after the tree ties the port straight to its last flop's
+output net, behind the port buffer that placement put there; it stands in
+signoff/pending as ``capella_ssd:electrical:port_buffers``.

@@ -33,12 +33,28 @@ The design is **not signed off**. State at the last commit on `main`:
   review or a failing test, written in its commit. The outline at freeze,
   from `make outline`: tile 83.970 x 83.970 um (7,051.0 um2) at 67.6%, top
   474.012 x 317.520 um (150,508.3 um2) at 62.0%.
-* `ssd_tile` gives **SIGNOFF PASS** in a whole run (27 checks passed, run
-  `tile_signoff`, second whole run).
+* `ssd_tile` gives **SIGNOFF PASS** in a whole run on the frozen RTL (27
+  checks passed, run `tile_signoff`, third whole run).
 * `capella_ssd` is routed with no router marker and no unrouted net, setup
   +5.9 ps and hold +11.0 ps by the flow's own extraction (run `top_route`,
-  F). TOP_SIGNOFF_STATUS
-* Open items stand in `signoff/pending`, each with its figure.
+  F). Its second whole sign-off run passed every check that had reported
+  when this commit was made (lock, size, structure, design, bench,
+  coverage, equiv, crossings, placement, gatesim, mutants, rtl, power,
+  lvs, parasitics, slack, corners) but one electrical item, which
+  `signoff/pending` lists; its drc, ir, routing, clocks, sdc, constrained,
+  exceptions, levels and goals checks had not reported yet
+  (`runs/top_signoff.rst`). The first whole run (layout D) found six
+  failing items, each mended since.
+* Open items stand in `signoff/pending`, each with its figure: the one
+  unbuffered port (`scan_out[19]`) and the flat run's hold miss at FF
+  (-2.8 ps on tile outputs into the leaf drain registers).
+* Known weaknesses: the hand-off SDCs source the sign-off command's SDC
+  helper (`/opt/signoff/sdc.tcl`), which a receiving flow needs; the SRAMs
+  are empty cells in the top GDS, since the kit has no layout for them; the
+  top's hold cells (6,699) exceed the 2,000 counted in its floorplan; the
+  flat timing run annotates each net across a tile pin on its driving side
+  only; the top's drc check reads the deck's sampled windows, as the
+  sign-off command draws them.
 
 Where the sign-off command does not measure a target, a project script does,
 and the table names it.
@@ -47,14 +63,16 @@ and the table names it.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| function | bit-exact against the model | 13 of 13 bench runs pass at the top, every result beat compared; 12 of 12 with the tile | sign-off bench, runs `tile_signoff` (third whole run) and `top_signoff` |
+| function | bit-exact against the model | 13 of 13 bench runs pass at the top and 18 of 18 gate-level runs, every result beat compared; 12 of 12 and 18 of 18 at the tile | sign-off bench and gatesim, runs `tile_signoff` (third whole run) and `top_signoff` (run 2) |
 | throughput | at most 34,500 cycles per 256-token segment | 33,895 | bench `workload`, FIGURE segment_cycles |
 | latency from the tile input register | at most 12 cycles, equal in all tiles | 11 in all eight tiles, both LANES | `make latency`, `make latency-lanes4` |
 | latency from the SRAM read | at most 16 cycles, equal in all tiles | 15 in all eight tiles, both LANES | same |
 | core clock, tile | 952 ps at SS, hold at FF, 5% OCV | setup +46.3 ps, hold +8.0 ps | run `tile_signoff` (third whole run) |
-| core clock, top | 952 ps at SS, hold at FF | TOP_CLOCK | TOP_CLOCK_FROM |
+| core clock, top | 952 ps at SS, hold at FF | setup +24.5 ps at SS, hold +9.5 ps at FF, both modes met (tiles by their views) | whole sign-off run 2 of the top, `runs/top_signoff.rst` |
+| flat timing, top with eight tiles | met at SS and FF, both modes | SS func setup +24.5 ps, hold +12.9 ps; FF func hold **-2.8 ps** (pending); SS and FF shift met (FF hold +1.5 ps) | `make flat-timing` on run `top_route` F |
+| clock, top | insertion and skew | clk at SS: top registers mean 406.5 ps, skew 153.5 ps; tile registers mean 396.2 ps, skew 75.3 ps; at FF 250.8 and 238.5 ps | `make flat-timing` |
 | static IR drop, tile | at most 1% | 0.30% at 10.6 mW | run `tile_signoff` |
-| static IR drop, top | at most 2% | TOP_IR | TOP_IR_FROM |
+| static IR drop, top | at most 2%, fed at the bumps | not reported yet: run 2's ir check had not finished at this commit, and run 1 stopped before it | whole sign-off run 2 of the top |
 | SLVT share | at most 25% at each level | 0% at both levels | `make slvt` on the routed layouts |
 | utilization at freeze, tile | 68% | 67.6% (83.970 um square) | `make outline`; 74.1% routed, `make figures` |
 | utilization at freeze, top | 62% | 62.0% (474.012 x 317.520 um) | `make outline`; 64.3% routed, `make figures` |
@@ -65,7 +83,7 @@ and the table names it.
 | scan | every chain shifts | 20 of 20 chains flush through the routed top (82,110 flops), 2 of 2 through the tile | `make scan-top`, `make scan-tile` |
 | equivalence | routed netlists equal to the RTL | both levels proved (top: synthesized against the RTL, routed against the synthesized with registers paired) | `make tile-equiv`, `make top-equiv` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 80% | sign-off mutants at the tile; PASS at the top |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 80% at the tile; 2 of 2 items at the top | sign-off mutants, runs `tile_signoff`, `top_signoff` (run 2) |
 | size | about 325,000 placed cells | 8 x 27,284 routed tile cells + 101,573 routed top cells = 319,845 | runs `tile_signoff`, `top_route` (F) |
 | hold cells | in the cell budget (review item 10) | tile 2,115; top 6,699 against 2,000 counted in the floorplan | runs `tile_signoff`, `top_route` (F) |
 
