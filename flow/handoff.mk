@@ -46,7 +46,7 @@ $(TOP_VIEWS) &: $(TOP)/views.stamp
 # HAND-OFF
 # The set that goes to the cluster, under the names of the levels, with a
 # list of sha256 sums. It is gathered afresh on every call. The SDCs source
-# the sign-off command's SDC helper (/opt/signoff/sdc.tcl) for their port
+# the sign-off command's SDC procedures (/opt/signoff/sdc.tcl) for their port
 # budgets, so a receiving flow needs that command installed.
 HANDOFF := build/handoff
 HANDOFF_SDC := constraints/ssd_tile.func.sdc constraints/ssd_tile.shift.sdc \

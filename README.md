@@ -49,7 +49,7 @@ The design is **not signed off**. State at the last commit on `main`:
   unbuffered port (`scan_out[19]`) and the flat run's hold miss at FF
   (-2.8 ps on tile outputs into the leaf drain registers).
 * Known weaknesses: the hand-off SDCs source the sign-off command's SDC
-  helper (`/opt/signoff/sdc.tcl`), which a receiving flow needs; the SRAMs
+  procedures (`/opt/signoff/sdc.tcl`), which a receiving flow needs; the SRAMs
   are empty cells in the top GDS, since the kit has no layout for them; the
   top's hold cells (6,699) exceed the 2,000 counted in its floorplan; the
   flat timing run annotates each net across a tile pin on its driving side
