@@ -111,3 +111,12 @@ failed in the first run pass here but one item of electrical:
 the scan chains after the tree ties the port straight to its last flop's
 output net, behind the port buffer that placement put there; it stands in
 signoff/pending as ``capella_ssd:electrical:port_buffers``.
+
+Later in the same run, before this record was last written: ``PASS  grid
+7 of 7 items passed, 4108 s`` and ``PASS  drc  3 of 3 items passed, 5732
+s`` (all 308 windows of the deck). The drop analysis of VDD (the run's
+``ir/VDD.log``) reported a worst drop of 16.7 mV, 2.38% of 0.7 V, and 5.0
+mV on average, against the 2% limit, fed at the 544 source points under
+the 48 VDD pads; signoff/pending lists it as ``capella_ssd:ir``. The ir
+check itself, routing, clocks, sdc, constrained, exceptions, macros,
+levels and goals had not reported when the record was written.

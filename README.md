@@ -40,14 +40,16 @@ The design is **not signed off**. State at the last commit on `main`:
   F). Its second whole sign-off run passed every check that had reported
   when this commit was made (lock, size, structure, design, bench,
   coverage, equiv, crossings, placement, gatesim, mutants, rtl, power,
-  lvs, parasitics, slack, corners) but one electrical item, which
-  `signoff/pending` lists; its drc, ir, routing, clocks, sdc, constrained,
-  exceptions, levels and goals checks had not reported yet
-  (`runs/top_signoff.rst`). The first whole run (layout D) found six
+  lvs, parasitics, slack, corners, grid, drc) but one electrical item,
+  which `signoff/pending` lists. Its drop analysis gave 2.38% on VDD
+  against the 2% limit (pending); its ir, routing, clocks, sdc,
+  constrained, exceptions, macros, levels and goals checks had not
+  reported yet (`runs/top_signoff.rst`). The first whole run (layout D) found six
   failing items, each mended since.
-* Open items stand in `signoff/pending`, each with its figure: the one
-  unbuffered port (`scan_out[19]`) and the flat run's hold miss at FF
-  (-2.8 ps on tile outputs into the leaf drain registers).
+* Open items stand in `signoff/pending`, each with its figure: the top's
+  static drop (2.38% on VDD), the one unbuffered port (`scan_out[19]`) and
+  the flat run's hold miss at FF (-2.8 ps on tile outputs into the leaf
+  drain registers).
 * Known weaknesses: the hand-off SDCs source the sign-off command's SDC
   procedures (`/opt/signoff/sdc.tcl`), which a receiving flow needs; the SRAMs
   are empty cells in the top GDS, since the kit has no layout for them; the
@@ -72,7 +74,7 @@ and the table names it.
 | flat timing, top with eight tiles | met at SS and FF, both modes | SS func setup +24.5 ps, hold +12.9 ps; FF func hold **-2.8 ps** (pending); SS and FF shift met (FF hold +1.5 ps) | `make flat-timing` on run `top_route` F |
 | clock, top | insertion and skew | clk at SS: top registers mean 406.5 ps, skew 153.5 ps; tile registers mean 396.2 ps, skew 75.3 ps; at FF 250.8 and 238.5 ps | `make flat-timing` |
 | static IR drop, tile | at most 1% | 0.30% at 10.6 mW | run `tile_signoff` |
-| static IR drop, top | at most 2%, fed at the bumps | not reported yet: run 2's ir check had not finished at this commit, and run 1 stopped before it | whole sign-off run 2 of the top |
+| static IR drop, top | at most 2%, fed at the bumps | **2.38%** on VDD (16.7 mV worst), pending | IR analysis of whole sign-off run 2 (`ir/VDD.log`) |
 | SLVT share | at most 25% at each level | 0% at both levels | `make slvt` on the routed layouts |
 | utilization at freeze, tile | 68% | 67.6% (83.970 um square) | `make outline`; 74.1% routed, `make figures` |
 | utilization at freeze, top | 62% | 62.0% (474.012 x 317.520 um) | `make outline`; 64.3% routed, `make figures` |
