@@ -112,11 +112,39 @@ the scan chains after the tree ties the port straight to its last flop's
 output net, behind the port buffer that placement put there; it stands in
 signoff/pending as ``capella_ssd:electrical:port_buffers``.
 
-Later in the same run, before this record was last written: ``PASS  grid
-7 of 7 items passed, 4108 s`` and ``PASS  drc  3 of 3 items passed, 5732
-s`` (all 308 windows of the deck). The drop analysis of VDD (the run's
-``ir/VDD.log``) reported a worst drop of 16.7 mV, 2.38% of 0.7 V, and 5.0
-mV on average, against the 2% limit, fed at the 544 source points under
-the 48 VDD pads; signoff/pending lists it as ``capella_ssd:ir``. The ir
-check itself, routing, clocks, sdc, constrained, exceptions, macros,
-levels and goals had not reported when the record was written.
+Later in the same run (excerpt, in the order printed):
+
+::
+
+   PASS  grid         7 of 7 items passed, 4108 s
+   PASS  drc          3 of 3 items passed, 5732 s
+   PASS  exceptions   3 of 3 items passed, 7528 s
+   PASS  constrained  19 of 19 items passed, 7529 s
+   PASS  clocks       16 of 16 items passed, 7530 s
+   PASS  sdc          21 of 21 items passed, 7531 s
+   PASS  macros       11 of 11 items passed, 7538 s
+   FAIL  ir           0 of 2 items passed, 8008 s
+         fail drop/VDD: 2.3786 % (at most 2), 16.6 mV at load_slew97477 (356.994, 119.61)
+         fail drop/VSS: 2.556 % (at most 2), 17.9 mV at load_slew102600 (361.854, 204.66)
+   PASS  routing      5 of 5 items passed, 8546 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv must have the columns name, figure and value
+   figures: bench_segment_cycles=33895 synth_cells=67398 die_area_um2=1.5051e+05
+     core_area_um2=1.5051e+05 cell_area_um2=15075 wire_length_um=2.3036e+06 power_mw=182.9
+     period_ns=0.952 setup_slack_ns=0.024457 hold_slack_ns=0.009496 timed_endpoints=1.082e+05
+     exceptions=14 excepted_endpoints=344 max_delays_ns=11.452
+   SIGNOFF FAIL capella_ssd (not signed off): 27 passed; failed: ir, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 2 h 23 min with eight jobs; the drc check ran its deck on all
+308 windows of the die. The verdict is FAIL, not OPEN, because the rows for ir and
+electrical went into signoff/pending while the run was under way, after it
+had read the list. The drop misses 2% on both rails at the edges of the
+SRAM band by the east X pair, fed at the assumed bumps. The record check
+refused runs/signoff.csv, which a project script had rewritten with every
+figure and a verdict row during the run; the file is back to the sign-off
+command's own record of the tile, the script is gone, and ``make signoff``
+now runs both levels with ``--record``. signoff/pending lists all three
+items (capella_ssd:ir, capella_ssd:electrical:port_buffers and
+capella_ssd:record) with their figures.

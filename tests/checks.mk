@@ -230,25 +230,20 @@ test:
 # Both levels are built to GDS and signed off one after the other, tile
 # first, then the project's own checks run on those results. The top runs
 # with four jobs, since its flat layout needs most of the machine's memory.
-SIGNOFF_CHECKS := signoff-tile signoff-top signoff-record balance-tile figures flat-timing latency \
+SIGNOFF_CHECKS := signoff-tile signoff-top balance-tile figures flat-timing latency \
                   latency-lanes4 scan-tile scan-top xcheck slvt fanout-top handoff
 
 .PHONY: signoff signoff-tile signoff-top
 
 signoff-tile: tile
-	signoff run signoff/ssd_tile.toml -j 8
+	signoff run signoff/ssd_tile.toml -j 8 --record
 
 signoff-top: tile top-gds
-	signoff run signoff/capella_ssd.toml -j 4
+	signoff run signoff/capella_ssd.toml -j 8 --record
 
 signoff:
 	tests/run_checks.sh "$(SIGNOFF_CHECKS)"
 
-# The run table of both levels' last whole runs, committed as runs/signoff.csv.
-.PHONY: signoff-record
-signoff-record:
-	python3 flow/signoff_record.py build/signoff/ssd_tile/report.json build/signoff/capella_ssd/report.json \
-	  --out runs/signoff.csv
 
 # README PICTURE
 # The small picture of the placed top that the README shows. The placer's

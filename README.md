@@ -21,8 +21,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst). Records of the runs that
 decided something are in [runs/](runs), with the run table
-`runs/runs.csv` and the sign-off figures of both levels in
-`runs/signoff.csv` (written by `make signoff-record`).
+`runs/runs.csv` and the sign-off command's own record of its main figures,
+`runs/signoff.csv`, which `make signoff` renews (`--record`).
 
 ## Status
 
@@ -37,17 +37,15 @@ The design is **not signed off**. State at the last commit on `main`:
   checks passed, run `tile_signoff`, third whole run).
 * `capella_ssd` is routed with no router marker and no unrouted net, setup
   +5.9 ps and hold +11.0 ps by the flow's own extraction (run `top_route`,
-  F). Its second whole sign-off run passed every check that had reported
-  when this commit was made (lock, size, structure, design, bench,
-  coverage, equiv, crossings, placement, gatesim, mutants, rtl, power,
-  lvs, parasitics, slack, corners, grid, drc) but one electrical item,
-  which `signoff/pending` lists. Its drop analysis gave 2.38% on VDD
-  against the 2% limit (pending); its ir, routing, clocks, sdc,
-  constrained, exceptions, macros, levels and goals checks had not
-  reported yet (`runs/top_signoff.rst`). The first whole run (layout D) found six
+  F). Its second whole sign-off run (2 h 23 min) passed 27 checks and
+  failed three, which `signoff/pending` now lists: ir (2.38% on VDD and
+  2.56% on VSS against 2%), electrical (one unbuffered port, `scan_out[19]`)
+  and record (no figures of the top in `runs/signoff.csv`); verdict
+  SIGNOFF FAIL, since those rows were added while it ran
+  (`runs/top_signoff.rst`). The first whole run (layout D) found six
   failing items, each mended since.
 * Open items stand in `signoff/pending`, each with its figure: the top's
-  static drop (2.38% on VDD), the one unbuffered port (`scan_out[19]`) and
+  static drop (2.38% on VDD, 2.56% on VSS), the top's missing record, the one unbuffered port (`scan_out[19]`) and
   the flat run's hold miss at FF (-2.8 ps on tile outputs into the leaf
   drain registers).
 * Known weaknesses: the hand-off SDCs source the sign-off command's SDC
@@ -55,8 +53,8 @@ The design is **not signed off**. State at the last commit on `main`:
   are empty cells in the top GDS, since the kit has no layout for them; the
   top's hold cells (6,699) exceed the 2,000 counted in its floorplan; the
   flat timing run annotates each net across a tile pin on its driving side
-  only; the top's drc check reads the deck's sampled windows, as the
-  sign-off command draws them.
+  only; the tile's drc check ran 36 of its die's 81 windows, as the
+  sign-off command draws them, while the top's ran every window.
 
 Where the sign-off command does not measure a target, a project script does,
 and the table names it.
@@ -74,7 +72,7 @@ and the table names it.
 | flat timing, top with eight tiles | met at SS and FF, both modes | SS func setup +24.5 ps, hold +12.9 ps; FF func hold **-2.8 ps** (pending); SS and FF shift met (FF hold +1.5 ps) | `make flat-timing` on run `top_route` F |
 | clock, top | insertion and skew | clk at SS: top registers mean 406.5 ps, skew 153.5 ps; tile registers mean 396.2 ps, skew 75.3 ps; at FF 250.8 and 238.5 ps | `make flat-timing` |
 | static IR drop, tile | at most 1% | 0.30% at 10.6 mW | run `tile_signoff` |
-| static IR drop, top | at most 2%, fed at the bumps | **2.38%** on VDD (16.7 mV worst), pending | IR analysis of whole sign-off run 2 (`ir/VDD.log`) |
+| static IR drop, top | at most 2%, fed at the bumps | **2.38%** on VDD, **2.56%** on VSS, pending | whole sign-off run 2 of the top |
 | SLVT share | at most 25% at each level | 0% at both levels | `make slvt` on the routed layouts |
 | utilization at freeze, tile | 68% | 67.6% (83.970 um square) | `make outline`; 74.1% routed, `make figures` |
 | utilization at freeze, top | 62% | 62.0% (474.012 x 317.520 um) | `make outline`; 64.3% routed, `make figures` |
@@ -108,7 +106,8 @@ top, equivalence of both routed netlists against the RTL, and the check of
 the committed bump sources. CI takes about an hour on 15 cores.
 
 `make signoff` builds both levels to GDS, runs the whole sign-off of the tile
-and then of the top, writes `runs/signoff.csv`, and runs the project scripts
+and then of the top, each with `--record`, which renews `runs/signoff.csv`,
+and runs the project scripts
 that read those runs: stage balance, utilization and clock figures, flat
 timing across the hierarchy, latency, scan flush, the four-state run, SLVT,
 fanout, and the hand-off set.
