@@ -8,7 +8,7 @@ First whole run
 ---------------
 
 On the layout of run ``top_route``, D, with four jobs. It was stopped after
-1 h 58 min, during the drc check, when 107 of the deck's 308 windows had run
+1 h 58 min, during the drc check, when 107 of the 308 windows that it drew had run
 (about 2.2 windows a minute): the drc check alone would have taken about
 another 90 minutes, and the items already failed called for a second run
 on a new layout. The checks after drc in the run's order (ir, routing,
@@ -75,10 +75,8 @@ Second whole run
 
 On the layout of run ``top_route``, F (port buffers, south pins clear of
 the tiles), with the configuration and RTL of the mends above, eight jobs,
-started at 18:13 after the tile's third whole run had passed. Reported at
-the time of this record (1 h 6 min in; the drc check had run 77 of its 308
-windows, and grid, macros, drc, ir, routing, clocks, sdc, constrained,
-exceptions, levels, goals and record had not reported):
+started at 18:13 after the tile's third whole run had passed. The first
+part of its report, in the order printed:
 
 ::
 
@@ -137,8 +135,9 @@ Later in the same run (excerpt, in the order printed):
      exceptions=14 excepted_endpoints=344 max_delays_ns=11.452
    SIGNOFF FAIL capella_ssd (not signed off): 27 passed; failed: ir, electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
-The run took 2 h 23 min with eight jobs; the drc check ran its deck on all
-308 windows of the die. The verdict is FAIL, not OPEN, because the rows for ir and
+The run took 2 h 23 min with eight jobs; the drc check ran its deck on 308
+of the die's 1,536 windows, as the sign-off command draws them; the others
+were not checked. The verdict is FAIL, not OPEN, because the rows for ir and
 electrical went into signoff/pending while the run was under way, after it
 had read the list. The drop misses 2% on both rails at the edges of the
 SRAM band by the east X pair, fed at the assumed bumps. The record check

@@ -54,7 +54,7 @@ The design is **not signed off**. State at the last commit on `main`:
   top's hold cells (6,699) exceed the 2,000 counted in its floorplan; the
   flat timing run annotates each net across a tile pin on its driving side
   only; the tile's drc check ran 36 of its die's 81 windows, as the
-  sign-off command draws them, while the top's ran every window.
+  sign-off command draws them, and the top's 308 of its 1,536.
 
 Where the sign-off command does not measure a target, a project script does,
 and the table names it.
