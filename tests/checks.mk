@@ -152,7 +152,7 @@ CHECK_KIND_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_2*.lib*))
 TOP_LATEST_DEF = $(wildcard $(TOP)/final.def)
 TOP_LATEST_DB = $(wildcard $(TOP)/final.odb)
 
-.PHONY: balance-tile slvt fanout-top flat-timing figures
+.PHONY: balance-tile slvt fanout-top flat-timing figures hold-classes
 
 balance-tile:
 	mkdir -p build/checks_balance
@@ -185,11 +185,16 @@ figures:
 # FLAT TIMING
 # The top's routed netlist is linked with eight copies of the tile's, one
 # session for each corner and mode, with the parasitics that the sign-off
-# runs of both levels extracted.
+# runs of both levels extracted. Each run joins the two parts of every net
+# at a tile pin and counts the nets that hold both, one or none. The runs
+# take the layout tool's timer, which joins the parts in full. The
+# stand-alone timer lost up to 0.44 fF at the pin on 588 of the 1,040 nets
+# out of the tiles, and took over ten times as long.
 CHECK_SIGNOFF_TOP ?= build/signoff/capella_ssd
 TOP_SPEF_SS ?= $(CHECK_SIGNOFF_TOP)/parasitics/SS.spef
 TOP_SPEF_FF ?= $(CHECK_SIGNOFF_TOP)/parasitics/FF.spef
 FLAT := build/checks_flat
+FLAT_LINES := ^(top |tile |constraints|corner|boundary|one side|into the|out of the|parasitics|ss |ff |PASS|FAIL|Error|\[ERROR)
 
 # The top's database is read as it stands and is no prerequisite, so that
 # these runs never start the top's flow.
@@ -204,10 +209,22 @@ flat-timing:
 	  set -- $$run; \
 	  CHECK_CORNER=$$1 CHECK_MODE=$$2 CHECK_TOP_SPEF=$$3 CHECK_TOP_NETLIST=$(FLAT)/capella_ssd.v \
 	    CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TILE_SPEF=$(CHECK_TILE_SPEF)/$${1^^}.spef SRAM_LIB=$(SRAM_LIB) \
-	    $(CHECK_STA) flow/checks/flat_timing.tcl > $(FLAT)/$$1_$$2.log 2>&1 || status=1; \
-	  grep -E '^(top |tile |constraints|corner|parasitics|ss |ff |PASS|FAIL|Error)' $(FLAT)/$$1_$$2.log; \
+	    $(call pnr,flow/checks/flat_timing.tcl,$(FLAT)/$$1_$$2.log) > /dev/null || status=1; \
+	  grep -E '$(FLAT_LINES)' $(FLAT)/$$1_$$2.log; \
 	done; \
 	exit $$status
+
+# HOLD CELLS BY PATH CLASS
+# The routed top's hold cells, each counted once by the class of the worst
+# hold path through it at FF, with the flow's own extraction.
+HOLD_CLASSES := build/checks_hold
+
+hold-classes:
+	test -n "$(TOP_LATEST_DB)" || { echo "no routed database of the top in $(TOP)"; exit 1; }
+	mkdir -p $(HOLD_CLASSES)
+	status=0; CHECK_DB=$(TOP_LATEST_DB) CHECK_SPEF=$(TOP)/final.spef \
+	  $(call pnr,flow/checks/hold_classes.tcl,$(HOLD_CLASSES)/hold_classes.log) > /dev/null || status=1; \
+	sed -n '/^class/,$$p' $(HOLD_CLASSES)/hold_classes.log | grep -v '^\[' ; exit $$status
 
 # ALL
 # CI runs two groups side by side. The first holds the model, the unit and
