@@ -278,6 +278,12 @@ def main():
     if unknown or unplaced:
         return 1
 
+    # OUTLINE
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    report.result("aspect", abs(aspect / settings["aspect"] - 1) <= settings["aspect_tolerance"],
+                  f"{(die[2] - die[0]) / units:.3f} x {(die[3] - die[1]) / units:.3f} um, {aspect:.3f}:1, "
+                  f"target {settings['aspect']:.2f}:1 +- {100 * settings['aspect_tolerance']:.0f} %")
+
     # KEEP-OUT
     size = round(settings["keepout_size"] * units)
     centre = (die[0] + die[2]) // 2

@@ -85,9 +85,11 @@ lassign [size_of $top_tile_cell] tile_width tile_height
 lassign [size_of $top_sram_cell] sram_width sram_height
 set placed_area [expr {8 * $tile_width * $tile_height + $cell_area + $hold_area}]
 
-# WIDTH
-# The SRAM band sets the width: six pairs, each two macros around a pin
-# channel with a halo on their backs, and the root between the B pairs.
+# OUTLINE SIZE
+# The core holds the cells and tiles at the planned utilization, besides
+# the SRAMs with their halos and the keep-out. The outline is landscape at
+# top_aspect: the height in whole rows from the aspect, and the width the
+# least on the site grid that gives the core its area.
 set halo $top_sram_halo
 foreach library [$db getLibs] {
   set site [$library findSite asap7sc7p5t]
@@ -97,23 +99,34 @@ foreach library [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
+set sram_blocked [expr {12 * ($sram_width * $sram_height + $halo * $sram_height + 2 * $halo * ($sram_width + $halo))}]
+set keepout_area [expr {$top_keepout_size * $top_keepout_size}]
+set core_area [expr {$placed_area / $top_utilization + $sram_blocked + $keepout_area}]
+set height [snap_up [expr {sqrt($core_area / $top_aspect)}] $row_height]
+set width [snap_up [expr {$core_area / $height}] $site_width]
+
+# WIDTH
+# The SRAM band spans the width: six pairs, each two macros around a pin
+# channel with a halo on their backs, and the root column between the B
+# pairs, which takes all the width that the pairs leave.
 set pair_width [expr {2 * $sram_width + $top_pin_channel + 2 * $halo}]
 set band_width [expr {6 * $pair_width + $top_root_width}]
-set width [snap_up $band_width $site_width]
+if {$band_width > $width + 1e-6} {
+  error "the band needs [format %.3f $band_width] um, the outline gives [format %.3f $width] um"
+}
 set root_width [expr {$width - 6 * $pair_width}]
 
 # HEIGHT
-# The height that gives the planned utilization, unless the stack of tile
-# rows, band and channels needs more. The tile rows stand on the north and
-# south edges, and the two band channels share what is left. Both carry each
-# leaf's nets out to both of its tiles, and the south one also the write
-# data and the port registers, so it takes the larger share.
+# The tile rows stand on the north and south edges, and the two band
+# channels share what is left. Both carry each leaf's nets out to both of
+# its tiles, and the south one also the write data and the port registers,
+# so it takes the larger share.
 set band_height [expr {$sram_height + 2 * $halo}]
-set sram_blocked [expr {12 * ($sram_width * $sram_height + $halo * $sram_height + 2 * $halo * ($sram_width + $halo))}]
-set keepout_area [expr {$top_keepout_size * $top_keepout_size}]
-set height_target [expr {($placed_area / $top_utilization + $sram_blocked + $keepout_area) / $width}]
+set height_target [expr {$core_area / $width}]
 set height_stack [expr {2 * $tile_height + $band_height + 2 * $top_band_channel}]
-set height [snap_up [expr {max($height_target, $height_stack)}] $row_height]
+if {$height_stack > $height + 1e-6} {
+  error "the stack of tile rows, band and channels needs [format %.3f $height_stack] um, the outline gives [format %.3f $height] um"
+}
 set channel_spare [expr {$height - 2 * $tile_height - $band_height - 2 * $top_band_channel}]
 set south_channel [expr {$top_band_channel + $top_south_channel_share * $channel_spare}]
 set south_channel [expr {floor($south_channel / $row_height + 1e-6) * $row_height}]
@@ -352,7 +365,7 @@ puts $report "band width        [format %.3f $band_width] um, root [format %.3f 
 puts $report "SRAMs and halos   [format %.0f $sram_blocked] um2"
 puts $report "height at target  [format %.3f $height_target] um"
 puts $report "height of stack   [format %.3f $height_stack] um"
-puts $report "outline           [format %.3f $width] x [format %.3f $height] um"
+puts $report "outline           [format %.3f $width] x [format %.3f $height] um, aspect [format %.3f [expr {$width / $height}]]"
 puts $report "band channels     [format %.3f $south_channel] um south, [format %.3f $north_channel] um north"
 puts $report "central gaps      [format %.3f $central_gap] um"
 puts $report "utilization       [format %.1f [expr {100 * $utilization}]] %"

@@ -204,7 +204,12 @@ proc fence {name type box insts} {
 
 # PIN CHANNELS
 # Each pair's channel holds its pair registers and their slice select, and
-# nothing else. Holding registers and hold buffers stay out.
+# nothing else. Holding registers and hold buffers stay out. The fence
+# reaches over the halo rows at both ends of the channel, which would
+# otherwise be free pockets at its mouths: repair and clock buffers packed
+# them and drew the worst static drop of the die there (whole sign-off run
+# 2, run top_route F).
+set halo [expr {round($top_sram_halo * $dbu)}]
 set srams [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $top_sram_cell} {
@@ -218,7 +223,8 @@ foreach {west east} $ordered {
   set east_box [$east getBBox]
   set cells [cone_to_registers [output_nets [list $west $east]]]
   set name channel_[regsub {.*sram_([a-z]+[0-9]).*} [$west getName] {\1}]
-  fence $name EXCLUSIVE [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]] $cells
+  fence $name EXCLUSIVE [list [$west_box xMax] [expr {[$west_box yMin] - $halo}] [$east_box xMin] \
+    [expr {[$west_box yMax] + $halo}]] $cells
   if {[string match {*sram_[bx]*} [$west getName]]} {
     lappend pair_registers {*}$cells
   }
@@ -239,9 +245,13 @@ foreach inst $pair_registers {
 set root [lmap inst [cone_to_registers $pair_outputs] {
   expr {$inst in $pair_registers ? [continue] : $inst}
 }]
-set halo [expr {round($top_sram_halo * $dbu)}]
-fence root EXCLUSIVE [list [expr {[[$root_west getBBox] xMax] + $halo}] [[$root_west getBBox] yMin] \
-  [expr {[[$root_east getBBox] xMin] - $halo}] [[$root_east getBBox] yMax]] $root
+# The fence takes top_root_width in the middle of the column; what the
+# outline adds to the column stays open on both sides of it, for the wires
+# and buffers between the two band channels.
+set root_middle [expr {([[$root_west getBBox] xMax] + [[$root_east getBBox] xMin]) / 2}]
+set root_half [expr {round($top_root_width / 2 * $dbu)}]
+fence root EXCLUSIVE [list [expr {$root_middle - $root_half}] [expr {[[$root_west getBBox] yMin] - $halo}] \
+  [expr {$root_middle + $root_half}] [expr {[[$root_east getBBox] yMax] + $halo}]] $root
 
 # PORT REGISTERS
 # Each SRAM's own write and address registers stand in a strip of the south
@@ -353,7 +363,9 @@ add_group_logic
 # GAP MOUTHS
 # The east-west wires between the southern gap and the band channel all
 # turn at the gap's two upper corners, where the router overflowed on M2,
-# so the cells there are thinned out during global placement.
+# so the cells there are thinned out during global placement, in boxes
+# top_mouth_size wide from that height under the tiles' top edge up to the
+# port strips.
 lassign [gap_box south] x1 x2
 set mouth [expr {round($top_mouth_size * $dbu)}]
 set tile_top [[[$block findInst u_tile3] getBBox] yMax]
@@ -362,6 +374,15 @@ foreach {left right} [list $x1 [expr {$x1 + $mouth}] [expr {$x2 - $mouth}] $x2] 
     expr {double($value) / $dbu}
   }] -max_density $top_mouth_density
 }
+
+# Under the root column the writer's beat and C stage registers fan out
+# east and west right where the wires between the root, the north gap and
+# the stream gap pass north and south, and detailed routing left 23 of its
+# 30 markers there (run top_aspect, G1).
+set root_box [list [expr {[[$root_west getBBox] xMax] + $halo}] [expr {$tile_top - $mouth}] \
+  [expr {[[$root_east getBBox] xMin] - $halo}] [expr {$band_south - $halo}]]
+create_blockage -region [lmap value $root_box {expr {double($value) / $dbu}}] \
+  -max_density $top_root_mouth_density
 
 # GLOBAL PLACEMENT
 # The netlist is left as it is here: repair buffers join no group, and the

@@ -44,10 +44,39 @@ proc stitch_chain {chain ordered} {
   }
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $source
-  remove_dangling $block $tied
+  set buffer [port_buffer $tied]
+  if {$buffer ne ""} {
+    # A chain stitched again keeps the buffer at its output port: the new
+    # last flop drives the buffer, not the port.
+    set input [lindex [lmap iterm [$buffer getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $source
+    remove_dangling $block $old
+  } else {
+    $scan_out disconnect
+    $scan_out connect $source
+    remove_dangling $block $tied
+  }
   puts "scan chain $chain: [llength $ordered] flops"
+}
+
+# The buffer that drives a port's net and nothing else on it, or "".
+proc port_buffer {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+    return ""
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
 }
 
 # The top's own chains: the core's scan flops in strips from west to east,

@@ -1,6 +1,8 @@
 # FLOORPLAN
 set top_utilization 0.62           ;# cells and tiles over the core less SRAMs, halos and keep-out
 set top_utilization_tolerance 0.02
+set top_aspect 1.6                 ;# width over height of the outline
+set top_aspect_tolerance 0.02
 set top_hold_buffers 2000          ;# BUFx2 cells counted into the cell area
 set top_sram_cell fakeram7_256x256
 set top_tile_cell ssd_tile
@@ -38,6 +40,7 @@ set top_result_depth 8.0           ;# strip along the south edge of the southern
 set top_result_ports {res_*}       ;# their drivers join the result strip
 set top_mouth_size 30.0            ;# upper corners of the southern gap
 set top_mouth_density 30           ;# percent
+set top_root_mouth_density 40      ;# percent, under the root column from the same height to the band
 
 # SCAN
 set top_scan_chains {16 17 18}     ;# clk; chains 0 to 15 run through the tiles
