@@ -1,14 +1,14 @@
 name,figure,value
-ssd_tile,bench_segment_cycles,33892
-ssd_tile,cell_area_um2,4865.45
+ssd_tile,bench_segment_cycles,33895
+ssd_tile,cell_area_um2,4865.43
 ssd_tile,core_area_um2,6604.81
 ssd_tile,die_area_um2,7050.96
 ssd_tile,excepted_endpoints,0
 ssd_tile,exceptions,1
-ssd_tile,hold_slack_ns,0.008192
+ssd_tile,hold_slack_ns,0.008009
 ssd_tile,period_ns,0.952
-ssd_tile,power_mw,10.5834
-ssd_tile,setup_slack_ns,0.045028
+ssd_tile,power_mw,10.5904
+ssd_tile,setup_slack_ns,0.04628
 ssd_tile,synth_cells,23492
 ssd_tile,timed_endpoints,37269
-ssd_tile,wire_length_um,132396
+ssd_tile,wire_length_um,132523
