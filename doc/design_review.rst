@@ -201,3 +201,84 @@ Second review
        whether or not a group follows. A group starts once the buffers are
        free now or the previous conversion has been sent.
      - bench runs ``workload`` (segment_cycles) and ``lengths``
+
+Review of the landscape outline
+-------------------------------
+
+The top's outline changed from 474.012 x 317.52 um (aspect 1.49) to
+490.590 x 306.720 um (1.599) at the same area, as the requirements ask for a
+landscape top near 1.6:1. The new floorplan section of the plan and the
+requirements went to a reader with no part in it, who worked its areas,
+channel capacities, pin counts, keep-out and supply feed against the trial
+run G1 (``runs/top_aspect.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - Under the root column's south end (x 229.5 to 261.1 um, y 85 to
+       116 um) the writer's beat and C stage registers stood at 76% density,
+       and the vertical demand at y = 100 um was 99% of M3, 102% of M5 and
+       98% of M7. Detailed routing left 23 of its 30 markers there.
+     - serious
+     - A 40% density cap under the root column during global placement.
+       Copies of the stage registers for each side would need an RTL change
+       and were not made.
+     - runs ``top_aspect`` G4 and G5, detailed route
+   * - 28
+     - M7 straps every 10.8 um block 7.4% of M7 everywhere, over the tiles
+       (where M7 is the only signal layer) and at the junction of item 27,
+       and the plan's grid table still gave 21.6 um.
+     - moderate
+     - Judged by routing both grids (runs G4 and G5); the plan's table gives
+       the grid of the layout that goes to sign-off.
+     - runs ``top_aspect`` G4 and G5
+   * - 29
+     - The band moved south to y = 113.52 um while the M6 straps kept an
+       offset of 2.7 um and a pitch of 21.6 um, so each SRAM's VSS M5
+       straps ran 18.64 um past the last VSS M6 strap at the band's south
+       edge, an estimated 11.4 mV (1.6%) on that stub alone.
+     - moderate
+     - M6 straps in VDD and VSS pairs, one pair just inside each SRAM's south
+       and north edges and three between (pitch 20.64 um), placed from the
+       SRAMs' position by the grid script.
+     - sign-off ir on the final layout
+   * - 30
+     - The bump sources and the plan's bump section still gave the old
+       outline (first pad at (17.006, 18.760) um, 544 and 512 points), so
+       the drop analysis would have fed an array off the centre of the die.
+     - moderate
+     - Sources generated again from the new grid (first pad at (25.295,
+       13.360) um, 512 and 480 points), section rewritten.
+     - ``make bumps-check``
+   * - 31
+     - The long one-cycle hops grew by 8.3 um each way: at global route
+       prescale into the far port strips read -93.2 ps and the writer's C
+       stage into ``g_port[8]`` -27.9 ps.
+     - moderate
+     - None in the floorplan. These ends met setup once routed and
+       extracted (run G1); the route stage repairs them on extracted wires.
+     - routed slack of the final layout; sign-off slack
+   * - 32
+     - At x = 153 um at least about 1,400 wires must cross the south band
+       channel, 84% to 90% of its tracks, while the north channel's peak is
+       47%; a south share of 0.8 would balance them.
+     - minor
+     - None. A larger south share (70%, run G2) gave more overflow and worse
+       slack at global route than 60%.
+     - run ``top_aspect`` G2
+   * - 33
+     - The plan's section gave the north leaves 20.24 um (22.23 um), the
+       root fence as 11 um as before (it was 15 um), the gap-mouth caps as
+       30 um squares (30 x 47.55 um), and left out the overlap of the APB
+       region with the ``u_sram_cw0`` port strip.
+     - minor
+     - Text and the root fence's width mended; the overlap is written down
+       (both regions inclusive, 205 of 955 um2 used).
+     - floorplan report

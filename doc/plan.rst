@@ -399,7 +399,7 @@ compute it at every run; ``make outline`` prints it from their reports.
 level        die (um)            area (um2)    utilization      cell area counted
 ===========  ==================  ============  ===============  ===========================
 ssd_tile     83.970 x 83.970     7,051.0       67.6% (68%)      4,467.1 um2 with scan flops
-capella_ssd  474.012 x 317.520   150,508.3     62.0% (62%)      12,669 um2 of own cells
+capella_ssd  490.590 x 306.720   150,473.8     62.0% (62%)      12,669 um2 of own cells
                                                                 with scan flops, eight
                                                                 tiles, 2,000 hold BUFx2
 ===========  ==================  ============  ===============  ===========================
@@ -408,90 +408,148 @@ The tile's figure is its cell area over its core (81.270 um square, with
 a margin of five rows on every side to the die edge); it lands at 67.6%
 rather than 68% because the core's side is rounded up to whole rows.
 The top's is the area of its own cells and the eight tiles over the core
-less the SRAMs, their halos and the keep-out; its width is set by the SRAM
-band and its height by the rule.
+less the SRAMs, their halos and the keep-out; its area is set by the rule
+and its shape by the landscape aspect of 1.6:1. Both outlines are the
+goals on ``die_area_um2`` in the locked limits (7,051.0 and 150,510 um2 at
+most).
+
+Hold cells
+   The floorplan counts 2,000 hold cells at the top. The routed top (run
+   ``top_aspect`` G4) holds 3,752, from 6,803 in run ``top_route`` F, and
+   the figure of 2,000 stands restated here as a count that the layout
+   exceeds; the area goal does not move, since the outline already carries
+   the cells at 63.3% placed utilization. ``make hold-classes`` counts them
+   by the class of the worst hold path through each at FF:
+
+   ====================  =====  ========================================
+   class                 cells  cause
+   ====================  =====  ========================================
+   register to register  1,969  the 5% derate on about 240 ps of clock at
+                                FF between leaves; 661 are not needed on
+                                the routed wires
+   operand input         1,095  the minimum input delay of 0 counts from
+                                the registers' mean arrival, while the
+                                ingress registers capture 32 ps later under
+                                the derate with no shared path to credit,
+                                and port buffer and wire give 18.5 ps
+   scan shift            395    shift paths between leaves
+   out of the SRAMs      151    none on the routed wires; all have slack
+   leaf and drain        88     result ports, as for the operand input
+   out of the tiles      53     none on the routed wires
+   other ports           1
+   ====================  =====  ========================================
+
+   In run F, 4,477 of the 6,803 cells were not needed on the routed wires,
+   because hold repair padded every end near its margin: at global route of
+   run ``top_aspect`` G1 it added 3,380 cells for 224 failing ends. It now
+   pads only the ends that miss. The operand class would fall with the ingress registers on an
+   early branch of the tree, which would move the same margin onto the
+   paths out of them; that was not tried.
 
 Top floorplan
 -------------
 
-The SRAM band sets the width of the top and the utilization rule sets its
-height. The floorplan script derives both from the synthesized netlist and
-the tile's abstract at every run, and writes them to its report. The figures
-below are those of the re-pipelined netlist (66,252 cells) and the tile
-abstract of 83.97 x 83.97 um.
+The top is landscape at 1.6:1 (requirements, Floorplan), so its height
+follows from its area and the aspect, and the SRAM band, the tile rows and
+the band channels must fit inside that outline. The floorplan script
+derives every figure below from the synthesized netlist and the tile's
+abstract at every run, and writes them to its report. The figures are those
+of the frozen netlist (67,398 cells) and the tile abstract of 83.97 x 83.97
+um.
 
-Width
-   The band holds, west to east, the C, X and B pairs, the root, and the B,
-   X and C pairs. Each pair is two macros around a 6 um pin channel, the
-   west macro mirrored, with a 2 um halo on the back, top and bottom of each
-   macro. The pin side has no halo, because the channel rows hold the pair
-   registers. The width is 6 (2 x 33.25 + 6 + 2 x 2) + 15 = 474.0 um, which
-   is 474.012 um on the site grid. The root column takes what the grid adds.
-   The channel rows stop 0.1 um short of the macro's pin side: rows that
-   touched it put their M1 and M2 rails against the macro's obstruction and
-   left 2,488 spacing markers after routing (run ``top_route``, A).
-
-Height
+Outline
    Utilization is the area of standard cells and tiles over the core less
-   the SRAMs, their halos and the keep-out, and must be 62%:
+   the SRAMs, their halos and the keep-out, and must be 62%, so the core
+   must hold
 
    .. math::
 
-      H = \left( \frac{8 A_{tile} + A_{cells} + A_{hold}}{0.62}
-          + A_{SRAM} + A_{keep-out} \right) / W
+      A = \frac{8 A_{tile} + A_{cells} + A_{hold}}{0.62} + A_{SRAM} + A_{keep-out}
 
-   with 8 A_tile = 56,408 um2, A_cells = 12,621 um2 (every flop counted as
+   with 8 A_tile = 56,408 um2, A_cells = 12,669 um2 (every flop counted as
    its scan twin), A_hold = 146 um2 (2,000 BUFx2 for hold repair),
    A_SRAM = 12 (33.25 x 84 + 2 x 84 + 4 x 35.25) = 37,224 um2 and
-   A_keep-out = 1,600 um2. That gives 317.28 um, or 317.52 um in whole rows.
-   The tile rows stand on the north and south edges, so the stack of two
+   A_keep-out = 1,600 um2, which is 150,474 um2. The height is
+   sqrt(A / 1.6) = 306.67 um, or 306.72 um in whole rows, and the width is
+   the least on the site grid that gives the core its area, 490.590 um. The
+   outline is 490.590 x 306.720 um = 150,473.8 um2, aspect 1.599, against
+   474.012 x 317.52 um (1.49) before; 16.58 um went to the width and
+   10.80 um came off the height.
+
+Width
+   The band holds, west to east, the C, X and B pairs, the root column,
+   and the B, X and C pairs. Each pair is two macros around a 6 um pin
+   channel, the west macro mirrored, with a 2 um halo on the back, top and
+   bottom of each macro. The pairs take 6 (2 x 33.25 + 6 + 4) = 459 um, and
+   the root column all the rest, 31.59 um between the halos. The pin
+   channels stay at 6 um, since their fences were 17% to 25% full at
+   placement (run ``top_route`` F). The root's registers stay fenced in the
+   middle 15 um of the column, as before, and the 8.3 um on each side of the
+   fence are plain rows for the wires and buffers that pass between the two
+   band channels beside the root. The tile rows take the extra width in their central gaps, since
+   the tiles of each pair stand at the die's ends: both gaps grow from
+   114.13 to 130.73 um. The gaps hold the stream units (south) and the
+   store, sequencer and feeder (north), and every east-west wire between
+   them and the band channels turns at their upper or lower corners, which
+   were the top's worst congestion (run ``top_route`` F).
+
+Height
+   The tile rows stand on the north and south edges, and the stack of two
    tile rows, the band with its halos and two band channels of at least
-   14 um needs 283.94 um. The spare 33.58 um goes to the two band channels,
+   14 um needs 283.94 um. The spare 22.78 um goes to the two band channels,
    60% of it to the south one, which carries the write data and the port
-   registers besides the leaves. The south channel is 34.02 um high in whole
-   rows and the north one 27.56 um.
+   registers besides the leaves. The south channel is 27.54 um high in
+   whole rows and the north one 23.24 um, against 34.02 and 27.56 um
+   before. The loss is taken by the leaves, whose regions keep their width
+   of one tile: the south leaves get 16.55 um under the 10 um port strips
+   (23.03 um before) and the north leaves 22.23 um (26.55 um before). Each
+   leaf's 582 registers and clock gates take about 212 um2, so its region is
+   at most 16% full. The
+   port strips keep their 10 um, because every write register must stand
+   under its macro, and the APB registers keep the west 36 um of the south
+   channel, beside their ports, where the channel is least used. The APB
+   region overlaps the ``u_sram_cw0`` port strip by 36 x 10 um; both are
+   inclusive, and together they hold 205 of their 955 um2.
 
 Tile rows
    Each tile pair stands at its end of the die, the outer tile on the die
    edge and the inner one 11.98 um from it, so that no plain channel is
    wider than 12 um. Tiles sit on the M5 track grid of their pins. The four
-   tiles and two plain channels of a row take 359.84 um, and with the east
-   pair on the M5 grid the central gap between the pairs is 114.13 um wide
-   in both rows. The gaps hold logic and, in the north, the keep-out, so
-   they are not plain channels.
+   tiles and two plain channels of a row take 359.84 um, and the central
+   gap between the pairs is 130.73 um wide in both rows.
 
 Keep-out
-   40 x 40 um centred on the north edge, from x = 217.006 to 257.006 um and
-   y = 277.52 um to the edge. It has a hard placement blockage and routing
+   40 x 40 um centred on the north edge, from x = 225.295 to 265.295 um and
+   y = 266.72 um to the edge. It has a hard placement blockage and routing
    blockages on M1 to M7. Above the rails the routing blockages reach 0.5 um
    further, since the grid ends a strap with a via enclosure past the
    blockage edge.
 
-The outline is 474.012 x 317.52 um (aspect 1.49). The macros stand at:
+The outline is 490.590 x 306.720 um (aspect 1.599). The macros stand at:
 
 =================  ========  ========  ======  ===============================
 instance           x um      y um      orient  pins face
 =================  ========  ========  ======  ===============================
-``u_sram_cw0``     2.000     120.000   MY      east, C west channel
-``u_sram_cw1``     41.250    120.000   R0      west, C west channel
-``u_sram_x0``      78.500    120.000   MY      east, X west channel
-``u_sram_x1``      117.750   120.000   R0      west, X west channel
-``u_sram_b0``      155.000   120.000   MY      east, B west channel
-``u_sram_b1``      194.250   120.000   R0      west, B west channel
-``u_sram_b2``      246.512   120.000   MY      east, B east channel
-``u_sram_b3``      285.762   120.000   R0      west, B east channel
-``u_sram_x2``      323.012   120.000   MY      east, X east channel
-``u_sram_x3``      362.262   120.000   R0      west, X east channel
-``u_sram_ce0``     399.512   120.000   MY      east, C east channel
-``u_sram_ce1``     438.762   120.000   R0      west, C east channel
-``u_tile0``        0.000     233.550   MX      south, band
-``u_tile1``        95.952    233.550   MX      south, band
+``u_sram_cw0``     2.000     113.520   MY      east, C west channel
+``u_sram_cw1``     41.250    113.520   R0      west, C west channel
+``u_sram_x0``      78.500    113.520   MY      east, X west channel
+``u_sram_x1``      117.750   113.520   R0      west, X west channel
+``u_sram_b0``      155.000   113.520   MY      east, B west channel
+``u_sram_b1``      194.250   113.520   R0      west, B west channel
+``u_sram_b2``      263.090   113.520   MY      east, B east channel
+``u_sram_b3``      302.340   113.520   R0      west, B east channel
+``u_sram_x2``      339.590   113.520   MY      east, X east channel
+``u_sram_x3``      378.840   113.520   R0      west, X east channel
+``u_sram_ce0``     416.090   113.520   MY      east, C east channel
+``u_sram_ce1``     455.340   113.520   R0      west, C east channel
+``u_tile0``        0.000     222.750   MX      south, band
+``u_tile1``        95.952    222.750   MX      south, band
 ``u_tile2``        0.000     0.000     R0      north, band
 ``u_tile3``        95.952    0.000     R0      north, band
-``u_tile4``        294.048   233.550   MX      south, band
-``u_tile5``        390.000   233.550   MX      south, band
-``u_tile6``        294.048   0.000     R0      north, band
-``u_tile7``        390.000   0.000     R0      north, band
+``u_tile4``        310.656   222.750   MX      south, band
+``u_tile5``        406.608   222.750   MX      south, band
+``u_tile6``        310.656   0.000     R0      north, band
+``u_tile7``        406.608   0.000     R0      north, band
 =================  ========  ========  ======  ===============================
 
 Placement regions
@@ -532,9 +590,20 @@ Placement regions
    The plain channels and the row ends have no rows, because logic there
    could only leave them around a tile. The pin channels and the root
    column stay fenced to the end, so that no repair or hold buffer lands
-   there. During global placement the two upper corners of the southern gap
-   (30 um square) are held to 30% density, since every east-west wire
-   between the gap and the south band channel turns there.
+   there. The pin-channel and root fences reach over the halo rows at both
+   ends of the band: left free, those rows filled with repair and clock
+   buffers at the channels' mouths and drew the worst static drop of the
+   die (run ``top_signoff``, run 2).
+
+   During global placement the two upper corners of the southern gap (30 um
+   wide, from 30 um under the tiles' top edge up to the port strips) are
+   held to 30% density, since every east-west wire between the gap and the
+   south band channel turns there. The box under the root column, over the
+   same height up to the band, is held to 40%: the writer's beat and C stage
+   registers gathered there at 76% and fanned out east and west where the
+   wires between the root, the north gap and the stream gap pass, and
+   detailed routing left 23 of its 30 markers there (run ``top_aspect``,
+   G1).
 
 Scan chains
    Chains 0 to 15 run through the tiles, two a tile, straight from the
@@ -556,7 +625,9 @@ Global route
    Signals route on M2 to M7. The global router keeps 25% of M2 and 10% of
    M3 for pin access and the rails, and gives all of M4 to M7. M6 is the
    only east-west layer over the SRAM band and M7 the only layer over the
-   tiles, so neither carries more supply straps than the grid needs.
+   tiles. The M7 straps every 10.8 um take 7.4% of M7's tracks; M7 was the
+   least used signal layer (18.7% of its tracks at global route, run
+   ``top_aspect`` G1).
 
 Pins
    ``clk``, ``rst_n``, ``op_*`` and ``res_*`` are on the south edge on M5,
@@ -575,11 +646,21 @@ Power grid
    M1     0.018      row       rails
    M2     0.018      row       rails
    M5     0.12       5.4       straps; every pin channel gets VDD and VSS
-   M6     0.288      21.6      straps, also over the SRAMs
-   M7     0.288      21.6      straps, land on the tiles' M6 supply pins
+   M6     0.288      20.64     straps in VDD and VSS pairs, also over the
+                               SRAMs; a pair just inside each SRAM's south
+                               and north edges and three between
+   M7     0.288      10.8      straps, land on the tiles' M6 supply pins
    M8     1.6        10.8      straps
    M9     1.6        10.8      straps and supply pins
    =====  =========  ========  =========================================
+
+   The grid script places the M6 pairs from the SRAMs' position, so that
+   the SRAMs' M5 straps meet an M6 strap of each net within 0.2 um of both
+   their ends; with one even pitch the VSS straps ran 18.6 um past the last
+   VSS M6 strap at the band's south edge. Inside the band the SRAMs and pin
+   channels draw their current down the M8-M7-M6 via stacks alone, and with
+   M7 straps every 21.6 um they dropped up to 2.4% (run ``top_signoff``,
+   run 2), so M7, the least used signal layer, has twice the straps.
 
    Over each SRAM, M5 straps at 5.4 um reach the macro's M4 supply pins. Via
    cuts above M6 are spaced 0.34 by 0.08 um (V6), 0.08 um (V7) and 0.114 um
@@ -596,10 +677,10 @@ as on a checkerboard, placed by the cluster so that the array is centred on
 the block's outline. The cluster owner must confirm this map. If it
 differs, the source points below are derived again from the real one.
 
-* 12 columns and 8 rows of pads fit on the 474.012 x 317.52 um outline,
-  because (474.012 - 16) / 40 and (317.52 - 16) / 40 round down to 11 and 7
-  pitches. Centred, the first pad's centre lies at (17.006, 18.760) um, so
-  every pad stays at least 9 um inside the die edge.
+* 12 columns and 8 rows of pads fit on the 490.590 x 306.720 um outline,
+  because (490.590 - 16) / 40 and (306.720 - 16) / 40 round down to 11 and 7
+  pitches. Centred, the first pad's centre lies at (25.295, 13.360) um, so
+  every pad stays at least 5.3 um inside the die edge.
 * The pad in column i (from the west) and row j (from the south) carries VDD
   when i + j is even. Each rail gets 48 pads, and each pad feeds about
   3,100 um2 of the block. The nearest pad of the same rail is 56.6 um away,
@@ -619,8 +700,8 @@ overlap, so that the current does not enter M9 at one point.
 ====  ====  ==================  =============
 rail  pads  straps under pads   source points
 ====  ====  ==================  =============
-VDD   48    68                  544
-VSS   48    64                  512
+VDD   48    64                  512
+VSS   48    60                  480
 ====  ====  ==================  =============
 
 ``flow/bump_sources.py`` derives the points from the M9 straps in the DEF of

@@ -35,3 +35,15 @@ top_route,2026-12-21,capella_ssd,groute,-2.0,-2.0,-5.1,410,,,,run E: a buffer at
 top_route,2026-12-21,capella_ssd,groute,-28.8,-79.0,-3.3,293,,,,run F: south pins two tile halos clear of the tiles; 6206 hold cells by here
 top_route,2026-12-21,capella_ssd,route,5.9,0.0,11.0,,0,15359,101573,run F: no marker after the first detailed route; 493 hold cells more; extracted; 6699 hold cells in all
 tile_signoff,2026-12-21,ssd_tile,signoff,46.3,0.0,8.0,,0,4865,27284,SIGNOFF PASS: 27 checks passed on the frozen RTL with the tile assertions gated by reset
+top_aspect,2026-12-21,capella_ssd,place,73.1,0.0,15.4,,,,,run G1: outline 490.590 x 306.720 um at 1.6:1; ideal clock
+top_aspect,2026-12-21,capella_ssd,cts,19.0,0.0,6.1,,,,,run G1: 3896 hold cells
+top_aspect,2026-12-21,capella_ssd,groute,-93.2,-316.0,-7.4,21,,,,run G1: 3380 hold cells more for 224 failing ends
+top_aspect,2026-12-21,capella_ssd,route,,0.0,11.6,,30,,,run G1: met at both corners once extracted; 30 markers after the second detailed route (23 under the root column); ECO not run
+top_aspect,2026-12-21,capella_ssd,groute,-99.0,-527.0,1.5,39,,,,run G2: south channel share 70%
+top_aspect,2026-12-21,capella_ssd,cts,32.3,0.0,5.2,,,,,run G3: hold repair pads only missing ends; M7 every 10.8 um; 2446 hold cells
+top_aspect,2026-12-21,capella_ssd,groute,-49.9,-295.4,-4.5,18,,,,run G3: 785 hold cells more; detailed route stopped at 3637 markers after two passes
+top_aspect,2026-12-21,capella_ssd,place,44.7,0.0,17.3,,,,,run G4: root fence 15 um; 40% cap under the root column; M6 pairs at the SRAM edges
+top_aspect,2026-12-21,capella_ssd,cts,37.3,0.0,5.1,,,,,run G4: 2657 hold cells
+top_aspect,2026-12-21,capella_ssd,groute,-84.6,-235.3,-5.6,8,,,,run G4: 776 hold cells more
+top_aspect,2026-12-21,capella_ssd,route,8.7,0.0,5.1,,0,15174,99522,run G4: no marker after the first detailed route; 48 hold cells more; extracted; 3752 hold cells in all; 70% full
+top_aspect,2026-12-21,capella_ssd,groute,-123.9,-1044.4,-4.3,,,,,run G5: as G4 with M7 every 21.6 um; detailed route stopped at 39177 markers after two passes
