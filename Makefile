@@ -160,6 +160,10 @@ $(TILE)/place.png: $(TILE)/place.odb flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TILE)/place.def LAYOUT_IMAGE=$@ \
 	  openroad -threads 4 -no_splash -exit flow/layout_image.tcl 2>&1 | tee $(TILE)/logs/image.log
 
+$(TILE)/final.png: $(TILE)/final.odb flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TILE)/final.def LAYOUT_IMAGE=$@ \
+	  openroad -threads 4 -no_splash -exit flow/layout_image.tcl 2>&1 | tee $(TILE)/logs/final_image.log
+
 tile-early: $(TILE)/place.odb
 	signoff run signoff/ssd_tile.toml -j 4 --early $(TILE)/place.def --out build/signoff/ssd_tile.early
 

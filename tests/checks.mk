@@ -238,17 +238,18 @@ hold-classes:
 CHECKS_FUNCTION := model-test bench-tile bench-prescale bench-apb latency latency-lanes4 \
                    function-tile function-top xcheck
 CHECKS_LAYOUT := tile tile-early top-route top-early top-check slack-check scan-tile scan-top \
-                 slvt fanout-top tile-equiv top-equiv bumps-check
+                 slvt fanout-top hold-classes tile-equiv top-equiv bumps-check
 
 test:
 	tests/run_checks.sh "$(CHECKS_FUNCTION)" "$(CHECKS_LAYOUT)"
 
 # SIGN-OFF
 # Both levels are built to GDS and signed off one after the other, tile
-# first, then the project's own checks run on those results. The top runs
-# with four jobs, since its flat layout needs most of the machine's memory.
+# first, then the project's own checks run on those results. Each run
+# renews its level's figures in runs/signoff.csv. The top's whole run takes
+# about two and a half hours with eight jobs.
 SIGNOFF_CHECKS := signoff-tile signoff-top balance-tile figures flat-timing latency \
-                  latency-lanes4 scan-tile scan-top xcheck slvt fanout-top handoff
+                  latency-lanes4 scan-tile scan-top xcheck slvt fanout-top hold-classes handoff
 
 .PHONY: signoff signoff-tile signoff-top
 
@@ -268,12 +269,13 @@ signoff:
 # and is then scaled down.
 .PHONY: doc-images
 
-doc-images: $(TOP)/place.png $(TOP)/congestion.png $(TILE)/place.png $(TOP)/final.png
+doc-images: $(TOP)/place.png $(TOP)/congestion.png $(TILE)/place.png $(TOP)/final.png $(TILE)/final.png
 	mkdir -p doc/images
 	convert $(TOP)/final.png -resize 1000x doc/images/capella_ssd_route.png
 	convert $(TOP)/place.png -resize 800x doc/images/capella_ssd_place.png
 	convert $(TOP)/congestion.png -resize 800x doc/images/capella_ssd_congestion.png
 	convert $(TILE)/place.png -resize 500x doc/images/ssd_tile_place.png
+	convert $(TILE)/final.png -resize 500x doc/images/ssd_tile_route.png
 
 # OUTLINE AT FREEZE
 # Each level's floorplan stage sizes its die from the synthesized netlist's
