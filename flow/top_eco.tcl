@@ -176,6 +176,121 @@ if {$drc_file ne "$build/reports/route.drc.rpt"} {
   file copy -force $drc_file $build/reports/route.drc.rpt
 }
 
+# ELECTRICAL ECO
+# The second detailed route can push a slew past its limit after the last
+# repair: sign-off found rebuffer89422/A at 330 ps against 320 at SS (run
+# top_aspect, G4). The driver of every net with a pin over its slew or
+# capacitance limit on the extracted wires is sized up to at least twice its
+# drive in its own family, legalized with every other cell locked, and its
+# nets are routed again.
+proc stronger_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_[LRS]+)$} $name -> family drive flavour suffix]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells */${family}x*_$suffix] {
+    set candidate [get_name $cell]
+    if {![regexp "^${family}x(\\d+)f?_$suffix\$" $candidate -> size] || $size < 2 * $drive} {
+      continue
+    }
+    if {$best eq "" || $size < $best_drive} {
+      set best $candidate
+      set best_drive $size
+    }
+  }
+  return $best
+}
+
+proc electrical_violators {} {
+  set file [file join $::build reports eco_electrical.rpt]
+  report_check_types -max_slew -max_capacitance -violators -corner ss > $file
+  report_check_types -max_slew -max_capacitance -violators -corner ff >> $file
+  set pins {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set resized {}
+set violators {}
+if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+  puts "electrical ECO skipped, extraction refused: $message"
+} else {
+  write_spef $build/eco.spef
+  read_spef $build/eco.spef
+  set violators [electrical_violators]
+}
+foreach pin $violators {
+  set net [get_nets -of_objects [get_pins $pin]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [lsearch -exact $resized $inst] >= 0} {
+      continue
+    }
+    # A tile's output driver lies inside the tile and stays as it is.
+    if {[[$inst getMaster] isBlock]} {
+      puts "electrical ECO: $pin is driven by [$inst getName], a block, and is left as it is"
+      continue
+    }
+    set stronger [stronger_master [$inst getMaster]]
+    if {$stronger eq ""} {
+      error "electrical ECO: no stronger cell for [$inst getName] ([[$inst getMaster] getName]) behind $pin"
+    }
+    puts "electrical ECO: $pin, [$inst getName] [[$inst getMaster] getName] to $stronger"
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    lappend resized $inst
+  }
+}
+if {[llength $resized] > 0} {
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  filler_placement $top_fill_cells
+  global_connect
+  set chosen {}
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend chosen $net
+      }
+    }
+  }
+  set chosen [lsort -unique $chosen]
+  global_route -start_incremental
+  foreach net $chosen {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+  }
+  global_route -end_incremental
+  set_thread_count 8
+  detailed_route {*}$route_layers -output_drc $build/reports/route.drc.rpt -verbose 1
+  finish_route
+  set_thread_count 4
+  detailed_route {*}$route_layers -check_only -output_drc $build/reports/route.drc.rpt
+  puts "electrical ECO: [llength $resized] cells sized up, [llength $chosen] nets routed again"
+}
+
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches.
 write_db $build/final.odb
