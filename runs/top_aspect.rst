@@ -130,3 +130,23 @@ the aspect (1.599:1, 63.3% placed), the routed slack and router check, the
 bump sources, the scan flush of all 20 chains, the SLVT share (0%), the
 tile fanout rule (two tiles at most), and equivalence of the routed netlist
 against the RTL.
+
+Electrical ECO
+--------------
+
+Sign-off's electrical check on G4 found one pin over its slew limit at SS,
+which the route stage's last repair had left behind the second detailed
+route:
+
+::
+
+   fail slew/func/SS: 1 pins over; worst rebuffer89422/A 0.3303 ns (at most 0.32)
+
+The ECO stage now extracts the routed layout, sizes up the driver of every
+net with a pin over its slew or capacitance limit to at least twice its
+drive, legalizes it with every other cell locked and routes its nets again.
+On G4 it sized ``load_slew102900`` from BUFx2 to BUFx4 and rerouted two
+nets, with no marker after, setup +8.7 ps and hold +5.1 ps unchanged. The
+flow's own report still shows ``_100372_/A1`` at 330.1 ps, driven straight
+from a pin of ``u_tile3``, which the ECO leaves as it is and sign-off did
+not flag. The routed netlist was proved equal to the RTL again.
