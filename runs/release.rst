@@ -28,3 +28,12 @@ four jobs in 37 minutes:
 No item failed. Not applicable: the configuration freezes nothing, the kit
 has no antenna rules, the tile holds no macro and no hardened block, no
 view is listed as rebuilt and no fault is planted.
+
+capella_ssd
+-----------
+
+No release run of the top was made. A release must follow a record of its
+own, and the top's whole run with ``--record`` (run 3 in
+``runs/top_signoff.rst``, 2 h 15 min) ended with SIGNOFF FAIL on the
+static drop alone, which a release run would fail again. The top's release
+verdict is open until the drop is mended.

@@ -47,3 +47,5 @@ top_aspect,2026-12-21,capella_ssd,cts,37.3,0.0,5.1,,,,,run G4: 2657 hold cells
 top_aspect,2026-12-21,capella_ssd,groute,-84.6,-235.3,-5.6,8,,,,run G4: 776 hold cells more
 top_aspect,2026-12-21,capella_ssd,route,8.7,0.0,5.1,,0,15174,99522,run G4: no marker after the first detailed route; 48 hold cells more; extracted; 3752 hold cells in all; 70% full
 top_aspect,2026-12-21,capella_ssd,groute,-123.9,-1044.4,-4.3,,,,,run G5: as G4 with M7 every 21.6 um; detailed route stopped at 39177 markers after two passes
+top_signoff,2026-12-22,capella_ssd,signoff,8.9,0.0,4.5,,0,14889,99522,run 3 on run top_aspect G4 after its electrical ECO: SIGNOFF FAIL on ir alone (2.70% VDD; 2.97% VSS); 28 checks passed; 183.86 mW
+tile_signoff,2026-12-21,ssd_tile,signoff,46.3,0.0,8.0,,0,4865,27284,whole run with the die-area goal and --record; release run after it: SIGNOFF PASS with 28 checks

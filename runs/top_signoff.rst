@@ -147,3 +147,49 @@ command's own record of the tile, the script is gone, and ``make signoff``
 now runs both levels with ``--record``. signoff/pending lists all three
 items (capella_ssd:ir, capella_ssd:electrical:port_buffers and
 capella_ssd:record) with their figures.
+
+Run 3
+-----
+
+The third whole run (eight jobs, 2 h 15 min, ``--record``) read the layout
+of run ``top_aspect`` G4 after its electrical ECO: the outline at 1.6:1
+(490.590 x 306.720 um) with the lock's die-area goal.
+
+::
+
+   PASS  gatesim      18 of 18 items passed, 826 s
+   PASS  mutants      2 of 2 items passed, 1142 s
+   PASS  drc          3 of 3 items passed, 3752 s
+   PASS  electrical   13 of 13 items passed, 4292 s
+   PASS  slack        42 of 42 items passed, 4299 s
+   FAIL  ir           0 of 2 items passed, 7792 s
+         fail drop/VDD: 2.701 % (at most 2), 18.9 mV at rebuffer87881 (125.847, 110.43)
+         fail drop/VSS: 2.9669 % (at most 2), 20.8 mV at load_slew72783 (123.174, 111.24)
+   PASS  routing      5 of 5 items passed, 8087 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_segment_cycles=33895 synth_cells=67398 die_area_um2=1.5047e+05
+     core_area_um2=1.5047e+05 cell_area_um2=14889 wire_length_um=2.2897e+06 power_mw=183.86
+     period_ns=0.952 setup_slack_ns=0.008915 hold_slack_ns=0.004478 timed_endpoints=1.082e+05
+     exceptions=14 excepted_endpoints=344 max_delays_ns=11.452
+   SIGNOFF FAIL capella_ssd (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The electrical miss of run 2 (``scan_out[19]``) and the slew miss that the
+record run before it found on G4 are gone, and the die-area goal holds.
+The drc check ran its deck on 310 of the die's 1,550 windows; the others
+were not checked. The static drop got worse than in run F, and moved: the
+worst points are now the top rows of the south band channel under
+``u_sram_x1``, where the port strips stand, no longer the pin channels'
+mouths. G4's M6 straps stand in VDD and VSS pairs just inside each SRAM's
+edge, where the channel's M5 straps do not reach, so those rows draw their
+current along 18.6 um of M5 from the pair below. The fix is a second pair
+just outside each band edge, over the channels' last rows; it was not run,
+and the drop stands in signoff/pending with run F's 2.38% and 2.56% as the
+best figures so far. The verdict is FAIL, not OPEN, because the ir row was
+taken out of signoff/pending before the run, on the expectation that the
+new grid would pass.
+
+A record run of the same layout with a subset of the checks, made before
+this one, was stopped after 1 h 50 min so that the whole run would end in
+time; it had found the one slew miss that the electrical ECO then mended.
+No release run of the top was made (``runs/release.rst``).
