@@ -248,7 +248,10 @@ run G1 (``runs/top_aspect.rst``).
      - M6 straps in VDD and VSS pairs, one pair just inside each SRAM's south
        and north edges and three between (pitch 20.64 um), placed from the
        SRAMs' position by the grid script.
-     - sign-off ir on the final layout
+     - sign-off ir, whole run 3: the SRAM edges no longer limit, but the
+       port-strip rows under the band's south edge, which the channel's M5
+       straps feed from the pair 18.6 um lower, read 2.70% and 2.97%; a
+       second pair just outside each band edge was not run
    * - 30
      - The bump sources and the plan's bump section still gave the old
        outline (first pad at (17.006, 18.760) um, 544 and 512 points), so

@@ -661,6 +661,11 @@ Power grid
    channels draw their current down the M8-M7-M6 via stacks alone, and with
    M7 straps every 21.6 um they dropped up to 2.4% (run ``top_signoff``,
    run 2), so M7, the least used signal layer, has twice the straps.
+   With the pairs inside the SRAMs' edges the worst drop moved to the
+   port-strip rows at the top of the south band channel, whose M5 straps end
+   at the band and reach the pair 18.6 um lower: 2.70% on VDD and 2.97% on
+   VSS (run ``top_signoff``, run 3), open. A second pair just outside each
+   band edge would feed those rows; it has not been run.
 
    Over each SRAM, M5 straps at 5.4 um reach the macro's M4 supply pins. Via
    cuts above M6 are spaced 0.34 by 0.08 um (V6), 0.08 um (V7) and 0.114 um

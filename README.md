@@ -26,6 +26,24 @@ Records of the runs that decided something are in [runs/](runs), with the
 run table `runs/runs.csv` and the sign-off command's own record of its main
 figures, `runs/signoff.csv`.
 
+## Release 1.0
+
+This commit is release 1.0 of Capella-SSD, made from the best routed layout
+(run `top_aspect` G4) and **not signed off**. It contains the frozen RTL and
+its testbenches, the constraints by mode, the flow of both levels from
+synthesis to GDS with its ECO stages, the sign-off configuration, the plan,
+interface and integration notes, the run records, and `make handoff`, which
+builds the hand-off set (GDS, LEF, routed netlists, Liberty at SS and FF,
+sign-off SPEF and stand-alone SDCs of both levels, with a manifest and
+SHA256 sums). Open at release, each with its figure:
+
+* static drop of the top: 2.70% on VDD and 2.97% on VSS against 2% (whole
+  run 3), so the top's sign-off verdict is FAIL; no release run of the top;
+* flat timing: setup -0.9 ps at SS on one operand input
+  (`make flat-timing`);
+* the top's hold cells: 3,752 against the 2,000 counted in the floorplan;
+* not run: `make signoff` and `make handoff` from a clean checkout.
+
 ## Status
 
 The design is **not signed off**. The figures below come from the layout
