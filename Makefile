@@ -240,7 +240,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	cat $(TOP)/reports/floorplan.rpt
 
 $(TOP)/pdn.stamp: FORCE | $(TOP)/floorplan.odb
-	$(call stamp,$(TOP)/floorplan.odb flow/top_libraries.tcl flow/top_settings.tcl flow/top_pdn.tcl tools/tools.mk,)
+	$(call stamp,$(TOP)/floorplan.odb flow/top_libraries.tcl flow/top_settings.tcl flow/top_pdn.tcl flow/top_grid.tcl tools/tools.mk,)
 
 $(TOP)/pdn.odb: $(TOP)/pdn.stamp $(TOP)/floorplan.odb
 	$(call pnr,flow/top_pdn.tcl,$(TOP)/logs/pdn.log)
@@ -318,10 +318,11 @@ $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts_groute.odb
 	cat $(TOP)/reports/route_stage.rpt
 
 # ROUTING ECO
-# The routed database's last markers are routed again, and the final
-# database, netlist and parasitics are written.
+# The band-edge supply pairs are added and the nets that they meet are
+# routed again, as are the routed database's last markers; then the
+# electrical ECO, and the final database, netlist and parasitics.
 $(TOP)/eco.stamp: FORCE | $(TOP)/route.odb
-	$(call stamp,$(TOP)/route.odb $(TOP)/reports/route_stage.drc.rpt $(TOP)/reports/route_stage.rpt $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_eco.tcl flow/top_clock_taps.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE))
+	$(call stamp,$(TOP)/route.odb $(TOP)/reports/route_stage.drc.rpt $(TOP)/reports/route_stage.rpt $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_eco.tcl flow/top_grid.tcl flow/top_clock_taps.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE))
 
 $(TOP)/final.odb: $(TOP)/eco.stamp $(TOP)/route.odb
 	$(call pnr,flow/top_eco.tcl,$(TOP)/logs/eco.log)

@@ -18,6 +18,7 @@ foreach {layer adjustment} $top_layer_adjustments {
 set route_layers {-bottom_routing_layer M2 -top_routing_layer M7}
 set top_eco_shift 1.0              ;# um along the row, third round
 set top_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set top_eco_slew_buffer BUFx6f_ASAP7_75t_R
 
 # The nets named in the router's report, one list a marker.
 proc marker_nets {file} {
@@ -113,6 +114,27 @@ proc move_cells {cells} {
   return [lsort -unique $nets]
 }
 
+# POWER GRID ECO
+# The supply wiring is taken up and drawn again with the band-edge pairs
+# (flow/top_grid.tcl), over the routed signal nets. The router's check then
+# names each net that a new strap or via meets, and the routing rounds below
+# route those nets again around the straps, which stay as drawn. The
+# router's check after the last round is the stage's verdict.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+set top_grid_edge_pairs 1
+source flow/top_grid.tcl
+pdngen -ripup
+pdngen
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build/reports/eco_pdn_$net.rpt
+}
+set_thread_count 8
+detailed_route {*}$route_layers -check_only -output_drc $build/reports/grid_eco.drc.rpt
+set_thread_count 4
+
 # ROUTING ECO
 # The routed database may keep a few markers that the router's own rounds
 # did not open. The first round takes the signal nets of every marker (a
@@ -122,7 +144,7 @@ proc move_cells {cells} {
 # markers left along their rows and reroutes all of their nets: a short
 # against the keep-out outlasted two rounds of rerouting alone (run
 # top_route, C).
-set drc_file $build/reports/route_stage.drc.rpt
+set drc_file $build/reports/grid_eco.drc.rpt
 set rerouted {}
 for {set round 1} {$round <= 3} {incr round} {
   set markers [marker_nets $drc_file]
@@ -135,7 +157,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set all {}
     foreach name $names {
       set net [$block findNet $name]
-      if {$net eq "NULL"} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
       lappend all $net
@@ -169,7 +191,8 @@ for {set round 1} {$round <= 3} {incr round} {
   finish_route
   set_thread_count 4
   detailed_route {*}$route_layers -check_only -output_drc $build/reports/route.drc.rpt
-  puts "ECO round $round: [llength $chosen] nets routed again: [lmap net $chosen {$net getName}]"
+  set names [lmap net $chosen {$net getName}]
+  puts "ECO round $round: [llength $chosen] nets routed again: [lrange $names 0 19][expr {[llength $names] > 20 ? { ...} : {}}]"
   set drc_file $build/reports/route.drc.rpt
 }
 if {$drc_file ne "$build/reports/route.drc.rpt"} {
@@ -218,38 +241,51 @@ proc electrical_violators {} {
   return [lsort -unique $pins]
 }
 
+# Each pass extracts the wires again, since the routes that a pass changes
+# can push another net over its limit; three passes at most.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set resized {}
-set violators {}
-if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-  puts "electrical ECO skipped, extraction refused: $message"
-} else {
-  write_spef $build/eco.spef
-  read_spef $build/eco.spef
-  set violators [electrical_violators]
-}
-foreach pin $violators {
-  set net [get_nets -of_objects [get_pins $pin]]
-  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst eq "NULL" || [lsearch -exact $resized $inst] >= 0} {
-      continue
-    }
-    # A tile's output driver lies inside the tile and stays as it is.
-    if {[[$inst getMaster] isBlock]} {
-      puts "electrical ECO: $pin is driven by [$inst getName], a block, and is left as it is"
-      continue
-    }
-    set stronger [stronger_master [$inst getMaster]]
-    if {$stronger eq ""} {
-      error "electrical ECO: no stronger cell for [$inst getName] ([[$inst getMaster] getName]) behind $pin"
-    }
-    puts "electrical ECO: $pin, [$inst getName] [[$inst getMaster] getName] to $stronger"
-    $inst swapMaster [[ord::get_db] findMaster $stronger]
-    lappend resized $inst
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set resized {}
+  set violators {}
+  if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+    puts "electrical ECO skipped, extraction refused: $message"
+  } else {
+    write_spef $build/eco.spef
+    read_spef $build/eco.spef
+    set violators [electrical_violators]
   }
-}
-if {[llength $resized] > 0} {
+  foreach pin $violators {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL" || [lsearch -exact $resized $inst] >= 0} {
+        continue
+      }
+      # A tile's output driver lies inside the tile and stays as it is.
+      if {[[$inst getMaster] isBlock]} {
+        puts "electrical ECO: $pin is driven by [$inst getName], a block, and is left as it is"
+        continue
+      }
+      set stronger [stronger_master [$inst getMaster]]
+      if {$stronger eq ""} {
+        # The largest of its family: a buffer after it drives the net instead.
+        set buffer [insert_buffer -buffer_cell $top_eco_slew_buffer -net $net -buffer_name eco_slew]
+        set added [$block findInst [get_full_name $buffer]]
+        if {$added eq "NULL"} {
+          error "electrical ECO: no buffer could be put after [$inst getName] behind $pin"
+        }
+        puts "electrical ECO: $pin, [$inst getName] [[$inst getMaster] getName] is the largest of its family, [$added getName] drives its net"
+        lappend resized $inst $added
+        continue
+      }
+      puts "electrical ECO: $pin, [$inst getName] [[$inst getMaster] getName] to $stronger"
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      lappend resized $inst
+    }
+  }
+  if {[llength $resized] == 0} {
+    break
+  }
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
@@ -288,7 +324,7 @@ if {[llength $resized] > 0} {
   finish_route
   set_thread_count 4
   detailed_route {*}$route_layers -check_only -output_drc $build/reports/route.drc.rpt
-  puts "electrical ECO: [llength $resized] cells sized up, [llength $chosen] nets routed again"
+  puts "electrical ECO pass $pass: [llength $resized] cells sized up or buffered, [llength $chosen] nets routed again"
 }
 
 # FINAL DATABASE
