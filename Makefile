@@ -242,20 +242,20 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 $(TOP)/pdn.stamp: FORCE | $(TOP)/floorplan.odb
 	$(call stamp,$(TOP)/floorplan.odb flow/top_libraries.tcl flow/top_settings.tcl flow/top_pdn.tcl flow/top_grid.tcl tools/tools.mk,)
 
-$(TOP)/pdn.odb: $(TOP)/pdn.stamp $(TOP)/floorplan.odb
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp
 	$(call pnr,flow/top_pdn.tcl,$(TOP)/logs/pdn.log)
 
 $(TOP)/place.stamp: FORCE | $(TOP)/pdn.odb
 	$(call stamp,$(TOP)/pdn.odb $(TOP_FUNC_SDC) flow/top_libraries.tcl flow/top_settings.tcl flow/top_place.tcl flow/top_pins.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/timing_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(DONT_USE))
 
-$(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/pdn.odb
+$(TOP)/place.odb: $(TOP)/place.stamp
 	$(call pnr,flow/top_place.tcl,$(TOP)/logs/place.log)
 	cat $(TOP)/reports/place.wns.rpt $(TOP)/reports/place.scan_en.rpt
 
 $(TOP)/groute.stamp: FORCE | $(TOP)/place.odb
 	$(call stamp,$(TOP)/place.odb $(TOP_FUNC_SDC) flow/top_libraries.tcl flow/top_settings.tcl flow/top_groute.tcl flow/timing_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,)
 
-$(TOP)/groute.odb: $(TOP)/groute.stamp $(TOP)/place.odb
+$(TOP)/groute.odb: $(TOP)/groute.stamp
 	$(call pnr,flow/top_groute.tcl,$(TOP)/logs/groute.log)
 	grep -A12 'GRT-0096' $(TOP)/logs/groute.log
 
@@ -299,21 +299,21 @@ top-route: $(TOP)/final.odb
 $(TOP)/cts.stamp: FORCE | $(TOP)/place.odb
 	$(call stamp,$(TOP)/place.odb $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_cts.tcl flow/top_clock_taps.tcl flow/top_repair.tcl flow/top_scan_order.tcl flow/tile_scan_order.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SRAM_CLOCK_EARLY) $(TOP_TILE_INSERTION_SS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
-$(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/place.odb
+$(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call pnr,flow/top_cts.tcl,$(TOP)/logs/cts.log)
 	cat $(TOP)/reports/cts.early.rpt $(TOP)/reports/cts.corners.rpt $(TOP)/reports/cts.latency.rpt
 
 $(TOP)/cts_groute.stamp: FORCE | $(TOP)/cts.odb
 	$(call stamp,$(TOP)/cts.odb $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_route.tcl flow/top_clock_taps.tcl flow/top_repair.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
-$(TOP)/cts_groute.odb: $(TOP)/cts_groute.stamp $(TOP)/cts.odb
+$(TOP)/cts_groute.odb: $(TOP)/cts_groute.stamp
 	ROUTE_STEP=global $(call pnr,flow/top_route.tcl,$(TOP)/logs/cts_groute.log)
 	cat $(TOP)/reports/cts_groute.corners.rpt
 
 $(TOP)/route.stamp: FORCE | $(TOP)/cts_groute.odb
 	$(call stamp,$(TOP)/cts_groute.odb $(TOP)/cts_groute.guide $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_route.tcl flow/top_clock_taps.tcl flow/top_repair.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
-$(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts_groute.odb
+$(TOP)/route.odb: $(TOP)/route.stamp
 	ROUTE_STEP=detailed $(call pnr,flow/top_route.tcl,$(TOP)/logs/route.log)
 	cat $(TOP)/reports/route_stage.rpt
 
@@ -324,7 +324,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts_groute.odb
 $(TOP)/eco.stamp: FORCE | $(TOP)/route.odb
 	$(call stamp,$(TOP)/route.odb $(TOP)/reports/route_stage.drc.rpt $(TOP)/reports/route_stage.rpt $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_eco.tcl flow/top_grid.tcl flow/top_clock_taps.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE))
 
-$(TOP)/final.odb: $(TOP)/eco.stamp $(TOP)/route.odb
+$(TOP)/final.odb: $(TOP)/eco.stamp
 	$(call pnr,flow/top_eco.tcl,$(TOP)/logs/eco.log)
 	cat $(TOP)/reports/route.rpt $(TOP)/reports/route.corners.rpt
 
