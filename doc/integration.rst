@@ -201,8 +201,8 @@ at each clock pin (rise, 20 ps of transition at the pin).
 ===========  ======  ======================  ===========================
 clock        corner  mean register arrival   clock tree path, min to max
 ===========  ======  ======================  ===========================
-``clk``      SS      374.4 ps                265.7 to 432.2 ps
-``clk``      FF      238.6 ps                170.8 to 270.3 ps
+``clk``      SS      378.3 ps                269.2 to 439.1 ps
+``clk``      FF      241.8 ps                171.5 to 282.8 ps
 ``apb_clk``  SS      93.4 ps                 93.9 to 103.2 ps
 ``apb_clk``  FF      55.4 ps                 55.7 to 62.2 ps
 ===========  ======  ======================  ===========================
@@ -212,9 +212,9 @@ that reach them early on purpose. The SRAM pins aim 100 ps ahead of the
 registers' mean at SS (``TOP_SRAM_CLOCK_EARLY`` in the Makefile), so that the
 SRAM inputs meet hold without buffers. The tile pins aim 150.8 ps ahead
 (``TOP_TILE_INSERTION_SS``), which is the tile's own insertion at SS, so that
-leaf and tile registers share an edge. After routing the SRAM pins stood 78.4
-to 111.0 ps and the tile pins 125.3 to 157.2 ps ahead at SS (run
-``top_aspect`` G4). These branches set
+leaf and tile registers share an edge. After routing the SRAM pins stood 79.6
+to 111.4 ps and the tile pins 122.3 to 159.3 ps ahead at SS (run
+``top_grid`` E4). These branches set
 the minimum clock tree path of the views, so the spread between minimum and
 maximum above is intended and is not skew for the cluster to remove.
 

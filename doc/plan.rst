@@ -648,7 +648,9 @@ Power grid
    M5     0.12       5.4       straps; every pin channel gets VDD and VSS
    M6     0.288      20.64     straps in VDD and VSS pairs, also over the
                                SRAMs; a pair just inside each SRAM's south
-                               and north edges and three between
+                               and north edges and three between; one more
+                               pair over the last rows outside each band
+                               edge (ECO stage)
    M7     0.288      10.8      straps, land on the tiles' M6 supply pins
    M8     1.6        10.8      straps
    M9     1.6        10.8      straps and supply pins
@@ -663,9 +665,16 @@ Power grid
    run 2), so M7, the least used signal layer, has twice the straps.
    With the pairs inside the SRAMs' edges the worst drop moved to the
    port-strip rows at the top of the south band channel, whose M5 straps end
-   at the band and reach the pair 18.6 um lower: 2.70% on VDD and 2.97% on
-   VSS (run ``top_signoff``, run 3), open. A second pair just outside each
-   band edge would feed those rows; it has not been run.
+   at the last row under the SRAM halo and reach the pair 18.6 um lower:
+   2.70% on VDD and 2.97% on VSS (run ``top_signoff``, run 3). One more
+   pair stands over the last rows outside each band edge (110.26 and
+   111.00 um south, 200.04 and 200.78 um north), where the channel's M5
+   straps of both nets end, and takes M6 tracks from about 1,900 nets that
+   ran there. Drawn by the grid stage it moved the placement to a worse
+   draw (run ``top_grid`` H1), so the ECO stage draws the grid again with
+   these pairs on the routed layout, routes the nets that they meet again,
+   and repairs the slews that those routes push over (run record "Top grid
+   at the band edges").
 
    Over each SRAM, M5 straps at 5.4 um reach the macro's M4 supply pins. Via
    cuts above M6 are spaced 0.34 by 0.08 um (V6), 0.08 um (V7) and 0.114 um

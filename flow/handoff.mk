@@ -50,7 +50,7 @@ $(TOP_VIEWS) &: $(TOP)/views.stamp
 # the databases in the set, for its manifest.
 HANDOFF := build/handoff
 HANDOFF_CHECK := $(HANDOFF).check
-HANDOFF_RUN ?= top_aspect run G4
+HANDOFF_RUN ?= top_grid run E4
 HANDOFF_TILE_RUN ?= tile_signoff
 HANDOFF_LEVELS := ssd_tile capella_ssd
 HANDOFF_MODES := func shift

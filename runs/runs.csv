@@ -49,3 +49,8 @@ top_aspect,2026-12-21,capella_ssd,route,8.7,0.0,5.1,,0,15174,99522,run G4: no ma
 top_aspect,2026-12-21,capella_ssd,groute,-123.9,-1044.4,-4.3,,,,,run G5: as G4 with M7 every 21.6 um; detailed route stopped at 39177 markers after two passes
 top_signoff,2026-12-22,capella_ssd,signoff,8.9,0.0,4.5,,0,14889,99522,run 3 on run top_aspect G4 after its electrical ECO: SIGNOFF FAIL on ir alone (2.70% VDD; 2.97% VSS); 28 checks passed; 183.86 mW
 tile_signoff,2026-12-21,ssd_tile,signoff,46.3,0.0,8.0,,0,4865,27284,whole run with the die-area goal and --record; release run after it: SIGNOFF PASS with 28 checks
+top_grid,2026-12-22,capella_ssd,groute,-154.8,-284.8,-0.5,100,,,,run H1: band-edge pairs drawn by the grid stage; 3412 + 1940 hold cells; first detailed route at 687 markers after 18 passes; stopped
+top_grid,2026-12-22,capella_ssd,eco,,,,,,,,run E1: pairs in the halos drawn by the ECO stage on G4; 4084 markers on 3054 nets; stopped in its first reroute
+top_grid,2026-12-22,capella_ssd,eco,,,,,,,,run E2: pairs over the last rows drawn by the ECO stage on G4; 1924 nets routed again with no marker; electrical ECO stopped on an AO32x2 after 37 slew misses (up to 407 ps)
+top_grid,2026-12-22,capella_ssd,route,7.1,0.0,4.5,,0,,,run E3: a buffer after a driver with no larger size; 8 slew misses left (up to 388 ps)
+top_grid,2026-12-22,capella_ssd,route,7.1,0.0,4.5,,0,15177,99525,run E4: electrical ECO up to three passes; no slew or capacitance miss; 3752 hold cells; flat timing met
