@@ -210,7 +210,7 @@ The top's outline changed from 474.012 x 317.52 um (aspect 1.49) to
 landscape top near 1.6:1. The new floorplan section of the plan and the
 requirements went to a reader with no part in it, who worked its areas,
 channel capacities, pin counts, keep-out and supply feed against the trial
-run G1 (``runs/top_aspect.rst``).
+run G1 (run record "Top outline at 1.6:1").
 
 .. list-table::
    :header-rows: 1

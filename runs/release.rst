@@ -32,8 +32,9 @@ view is listed as rebuilt and no fault is planted.
 capella_ssd
 -----------
 
-No release run of the top was made. A release must follow a record of its
-own, and the top's whole run with ``--record`` (run 3 in
-``runs/top_signoff.rst``, 2 h 15 min) ended with SIGNOFF FAIL on the
-static drop alone, which a release run would fail again. The top's release
-verdict is open until the drop is mended.
+No release run of the top was made. Its record came from whole run 4 on
+the layout of run ``top_grid`` E4, with SIGNOFF PASS (29 checks, 2 h 15
+min; run record "Top sign-off"), which ended 4 h 12 min into the working
+session that made it. A release run of the same length would have ended
+after that session's time for landing, so it was not started. The top's
+release verdict stays open until a release run follows that record.

@@ -54,3 +54,4 @@ top_grid,2026-12-22,capella_ssd,eco,,,,,,,,run E1: pairs in the halos drawn by t
 top_grid,2026-12-22,capella_ssd,eco,,,,,,,,run E2: pairs over the last rows drawn by the ECO stage on G4; 1924 nets routed again with no marker; electrical ECO stopped on an AO32x2 after 37 slew misses (up to 407 ps)
 top_grid,2026-12-22,capella_ssd,route,7.1,0.0,4.5,,0,,,run E3: a buffer after a driver with no larger size; 8 slew misses left (up to 388 ps)
 top_grid,2026-12-22,capella_ssd,route,7.1,0.0,4.5,,0,15177,99525,run E4: electrical ECO up to three passes; no slew or capacitance miss; 3752 hold cells; flat timing met
+top_signoff,2026-12-22,capella_ssd,signoff,5.6,0.0,4.4,,0,14892,99525,run 4 on run top_grid E4: SIGNOFF PASS with 29 checks; static drop 1.54% VDD and 1.45% VSS; 183.85 mW

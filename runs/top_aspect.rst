@@ -3,13 +3,13 @@ Top outline at 1.6:1
 
 These runs take ``capella_ssd`` from the outline of run ``top_route`` F
 (474.012 x 317.52 um, aspect 1.49) to a landscape outline at 1.6:1 with the
-same area, 490.590 x 306.720 um (aspect 1.599), as ``doc/plan.rst``
+same area, 490.590 x 306.720 um (aspect 1.599), as the plan
 ("Top floorplan") derives it. The SRAM band keeps its pairs and pin
 channels, the root column takes the 16.58 um of extra width, and the band
 channels lose 10.80 um of height, 6.48 um in the south and 4.32 um in the
 north. Each run starts from the floorplan and was judged at placement and
 global route before any detailed route. Figures come from the flow's own
-reports, as in ``runs/top_route.rst``.
+reports, as in the run record "Top clock tree, detailed routing and ECO".
 
 Every run here also carries three changes that do not depend on the
 outline:

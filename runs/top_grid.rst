@@ -136,7 +136,41 @@ the aspect, the routed slack and router check, the bump sources (M9 is
 unchanged), the scan flush of all 20 chains, the SLVT share (0%), the tile
 fanout rule, and equivalence of the routed netlist against the RTL.
 
-A clean checkout of this flow, built from synthesis, gave databases equal
-to these byte for byte at every stage compared (synthesized netlist,
-floorplan, grid, placement, clock tree and global route; see the run table
-for the rest).
+A clean checkout of this commit's flow, built from synthesis beside the
+whole run below (51 minutes for the top), gave files equal to these byte
+for byte at every stage: synthesized netlist, floorplan, grid, placement,
+clock tree, global and detailed route, the final database, DEF and
+netlist, the GDS, the LEF and both Liberty views. The tile's clean build
+was equal too.
+
+Drop map of E4
+--------------
+
+Whole sign-off run 4 (run record "Top sign-off") read the layout of E4
+with SIGNOFF PASS. Its worst points, by the same bins:
+
+==========  =====================================  =======================
+rail        worst bins (drop, x um, y um)          top rows of the south
+                                                   channel (y 105 to 113)
+==========  =====================================  =======================
+VDD         1.54% (120.7, 110.4); 1.53% (120.0,    1.54% (120.7, 110.4);
+            110.4); 1.41% (254.9, 126.1); 1.40%    1.36% (369.2, 109.9)
+            (261.0, 124.5); 1.37% (120.3, 109.9)
+VSS         1.45% (229.8, 119.9); 1.44% (117.1,    1.33% (371.1, 111.2);
+            85.3); 1.40% (230.1, 122.0); 1.37%     1.32% (118.0, 111.2)
+            (120.0, 85.3); 1.33% (371.1, 111.2)
+==========  =====================================  =======================
+
+The rows that read 2.70% and 2.97% now read at most 1.54% and 1.33%. The
+worst VSS point has moved into the root column between the B SRAMs (x
+230 to 261 um, y 120 to 126 um), and the next ones lie on the south
+channel's first rows above the tiles (y 85 um); all stay under 2% with
+0.46% in hand on VDD and 0.55% on VSS.
+
+Flat timing on E4 (``make flat-timing``, with run 4's parasitics at both
+levels) met at SS and FF in both modes: the functional setup at SS holds
+on the same operand input as before (``op_tvalid`` into
+``u_ingress.hold_count[3]``, required 1,279.1 ps against an arrival of
+1,279.0 ps, so under 0.1 ps in hand), with hold +16.6 ps at SS and +4.3 ps
+at FF, and shift met (+321.2 ps setup at SS, +4.3 ps hold at FF). The flat
+port reference is 431.4 ps at SS (G4: 433.0 ps).

@@ -192,4 +192,41 @@ new grid would pass.
 A record run of the same layout with a subset of the checks, made before
 this one, was stopped after 1 h 50 min so that the whole run would end in
 time; it had found the one slew miss that the electrical ECO then mended.
-No release run of the top was made (``runs/release.rst``).
+No release run of the top was made (run record "Release runs").
+
+Run 4
+-----
+
+The fourth whole run (eight jobs, 2 h 15 min, ``--record``) read the
+layout of run ``top_grid`` E4: G4's placement, tree and routes with one
+more M6 pair over the last rows outside each band edge, the nets that the
+pairs met routed again, and the electrical ECO's two passes (run record
+"Top grid at the band edges"). ``signoff/pending`` was empty.
+
+::
+
+   PASS  gatesim      18 of 18 items passed, 590 s
+   PASS  mutants      2 of 2 items passed, 844 s
+   PASS  lvs          7 of 7 items passed, 1943 s
+   PASS  electrical   13 of 13 items passed, 3448 s
+   PASS  slack        42 of 42 items passed, 3459 s
+   PASS  drc          3 of 3 items passed, 4224 s
+         note: the deck ran on 310 of the die's 1550 windows; --seed draws others
+   PASS  power        4 of 4 items passed, 5304 s
+   PASS  ir           2 of 2 items passed, 7367 s
+   PASS  routing      5 of 5 items passed, 8057 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_segment_cycles=33895 synth_cells=67398 die_area_um2=1.5047e+05
+     core_area_um2=1.5047e+05 cell_area_um2=14892 wire_length_um=2.2814e+06 power_mw=183.85
+     period_ns=0.952 setup_slack_ns=0.005572 hold_slack_ns=0.004406 timed_endpoints=1.082e+05
+     exceptions=14 excepted_endpoints=344 max_delays_ns=11.452
+   SIGNOFF PASS capella_ssd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The static drop fell from 2.70% to 1.54% on VDD (10.8 mV at
+``rebuffer87628``, (120.7, 110.4) um) and from 2.97% to 1.45% on VSS
+(10.2 mV at ``load_slew75836``, (229.8, 119.9) um). Setup at SS is +5.6 ps
+(run 3: +8.9 ps) and hold at FF +4.4 ps (+4.5 ps); the shift mode met by
++321.3 ps and +4.4 ps. The drc check ran its deck on 310 of the die's 1,550
+windows; the others were not checked. No release run of the top was made
+(run record "Release runs").
