@@ -252,23 +252,26 @@ Sign-off figures
 ==============================  ==================  ==========================  ===========
 figure                          ``ssd_tile``        ``capella_ssd``             limit
 ==============================  ==================  ==========================  ===========
-setup at SS, ``func``           +46.3 ps            +8.9 ps                     0
-hold at FF, ``func``            +8.0 ps             +4.5 ps                     0
+setup at SS, ``func``           +46.3 ps            +5.6 ps                     0
+hold at FF, ``func``            +8.0 ps             +4.4 ps                     0
 setup and hold, ``shift``       met                 met                         0
-flat timing, hold at FF                             +4.4 ps                     0
-workload power at TT            10.6 mW             183.9 mW
-static drop                     0.30% (2.07 mV)     VDD 2.70%, VSS 2.97%        1%, 2%
+flat timing, hold at FF                             +4.3 ps                     0
+flat timing, setup at SS                            met, under 0.1 ps in hand   0
+workload power at TT            10.6 mW             183.8 mW
+static drop                     0.30% (2.07 mV)     VDD 1.54%, VSS 1.45%        1%, 2%
 ==============================  ==================  ==========================  ===========
 
 The tile's figures come from its whole sign-off run on the frozen RTL (run
 ``tile_signoff``, power as recorded in ``runs/signoff.csv``), and the top's
-from its whole run 3 (layout of run ``top_aspect`` G4), which failed on
-the static drop alone. The top's power counts each tile at the tile's own figure and
+from its whole run 4 (layout of run ``top_grid`` E4), which gave SIGNOFF
+PASS. The top's power counts each tile at the tile's own figure and
 each SRAM at its Liberty power plus an assumed 3 mW, about 6 mW a macro,
 which errs high. The workload is the testbench's sustained run at the core
-period. The drops of the two levels add, and together they come to 3.27%
-on VSS, over the 3% rail budget; the top's drop stands open in the
-sign-off configuration's pending list. The top's drop is fed at the source points of the
+period. The drops of the two levels add, and together they come to 1.84%
+on VDD and 1.75% on VSS, within the 3% rail budget. The top's worst points
+lie in the top rows of the south band channel (VDD, (120.7, 110.4) um) and
+in the root column between the B SRAMs (VSS, (229.8, 119.9) um). The top's
+drop is fed at the source points of the
 assumed bump map. Flat timing joins the top's and each tile's parasitics at
 every tile pin (``make flat-timing``).
 

@@ -74,17 +74,15 @@ The grid of the routed layout is taken up and drawn again (``pdngen
 wiring, shape for shape. The router's check (``detailed_route
 -check_only``) on the new shapes then named the nets to route again:
 
-=================================================  =======  ======
-place of the new shapes                             markers  nets
-=================================================  =======  ======
-E1: pair in each halo, channel M5 straps run on     4,084    3,054
-    through the halo to it
-M5 straps run on into the SRAMs' inner pairs, no    952      865
-new M6 (not run)
-E2: pair over the last rows, both edges             2,739    1,924
-pair over the last rows, south edge alone           2,288    1,567
-as E2, 0.096 um between the straps of a pair        2,628    1,729
-=================================================  =======  ======
+==============================================================  =======  =====
+place of the new shapes                                         markers  nets
+==============================================================  =======  =====
+E1: a pair in each halo; channel M5 straps run on to it         4,084    3,054
+channel M5 straps run on into the SRAMs' inner pairs (not run)  952      865
+E2: a pair over the last rows at both edges                     2,739    1,924
+a pair over the last rows, south edge alone                     2,288    1,567
+as E2, 0.096 um between the straps of a pair                    2,628    1,729
+==============================================================  =======  =====
 
 Running the channel's M5 straps on into the SRAMs meets no M6 track, but
 under four SRAMs (x0, b1, b3 and ce0) each channel strap lies 0.06 um off

@@ -11,72 +11,79 @@ edge, and APB on the west edge.
 
 ![Routed top: eight tiles at the die's ends, the SRAM band across the middle, the keep-out on the north edge](doc/images/capella_ssd_route.png)
 
-The routed top (run `top_aspect`, G4), 490.590 x 306.720 um at 1.6:1: the
+The routed top (run `top_grid`, E4), 490.590 x 306.720 um at 1.6:1: the
 eight tiles stand in pairs at the die's ends, the twelve SRAMs form the band
 across the middle with their pin channels, the prescale and stream logic
 fill the southern central gap above the result ports, and the keep-out sits
 on the north edge. Supply straps are hidden; signal wires are shown. The
-routed tile is in [doc/images/ssd_tile_route.png](doc/images/ssd_tile_route.png).
+routed tile is in [the tile's picture](doc/images/ssd_tile_route.png).
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), the review of the plan is
-[doc/design_review.rst](doc/design_review.rst), and what the cluster must
-provide around the macro is in [doc/integration.rst](doc/integration.rst).
+The specification is [Capella-SSD plan](doc/plan.rst), the ports and registers
+are in [Capella-SSD interface](doc/interface.rst), the review of the plan is
+[Design review](doc/design_review.rst), and what the cluster must
+provide around the macro is in [Capella-SSD integration notes](doc/integration.rst).
 Records of the runs that decided something are in [runs/](runs), with the
 run table `runs/runs.csv` and the sign-off command's own record of its main
 figures, `runs/signoff.csv`.
 
 ## Release 1.0
 
-This commit is release 1.0 of Capella-SSD, made from the best routed layout
-(run `top_aspect` G4) and **not signed off**. It contains the frozen RTL and
+This commit is release 1.0 of Capella-SSD, made from the layout of run
+`top_grid` E4 (run `top_aspect` G4's placement and routes with one more
+supply pair at each band edge, added by the ECO stage). Both levels give
+**SIGNOFF PASS** in whole sign-off runs with `--record`: `ssd_tile` in 28
+checks, `capella_ssd` in 29 (whole run 4). It contains the frozen RTL and
 its testbenches, the constraints by mode, the flow of both levels from
 synthesis to GDS with its ECO stages, the sign-off configuration, the plan,
 interface and integration notes, the run records, and `make handoff`, which
 builds the hand-off set (GDS, LEF, routed netlists, Liberty at SS and FF,
 sign-off SPEF and stand-alone SDCs of both levels, with a manifest and
-SHA256 sums). Open at release, each with its figure:
+SHA256 sums). Open at release:
 
-* static drop of the top: 2.70% on VDD and 2.97% on VSS against 2% (whole
-  run 3), so the top's sign-off verdict is FAIL; no release run of the top;
-* flat timing: setup -0.9 ps at SS on one operand input
-  (`make flat-timing`);
-* the top's hold cells: 3,752 against the 2,000 counted in the floorplan;
-* not run: `make signoff` and `make handoff` from a clean checkout.
+* the top's release run (`signoff run signoff/capella_ssd.toml --release`)
+  was not made; the tile's passed;
+* `make signoff` was not run as one command from a clean checkout; a clean
+  checkout rebuilt both levels equal byte for byte to the layouts that the
+  whole runs signed off, gave the tile's SIGNOFF PASS again, and built the
+  hand-off set with its check passing (files equal but for the date line of
+  each SPEF);
+* the top's hold cells: 3,752 against the 2,000 counted in the floorplan,
+  restated in the plan.
 
 ## Status
 
-The design is **not signed off**. The figures below come from the layout
-of run `top_aspect` G4 (after its electrical ECO) and from the whole sign-off
-runs of both levels on this commit's flow; `runs/signoff.csv` holds both
-levels' records from those runs.
+The figures below come from the layout of run `top_grid` E4 and from the
+whole sign-off runs of both levels on this commit's flow; `runs/signoff.csv`
+holds both levels' records from those runs.
 
-* **RTL freeze** is declared in [doc/plan.rst](doc/plan.rst) (section "RTL
-  freeze"). The outline at freeze, from `make outline`: tile 83.970 x
-  83.970 um (7,051.0 um2) at 67.6%; top 490.590 x 306.720 um (150,473.8
-  um2, aspect 1.599) at 62.0%. Both meet the die-area goals of the locked
-  limits.
+* **RTL freeze** is declared in the plan (section "RTL freeze"). The
+  outline at freeze, from `make outline`: tile 83.970 x 83.970 um (7,051.0
+  um2) at 67.6%; top 490.590 x 306.720 um (150,473.8 um2, aspect 1.599) at
+  62.0%. Both meet the die-area goals of the locked limits.
 * `ssd_tile` gives **SIGNOFF PASS** in a whole run with `--record` and in a
-  release run after it (28 checks, `runs/release.rst`).
-* `capella_ssd` gives **SIGNOFF FAIL** in its third whole run (28 checks
-  passed, `runs/top_signoff.rst`): only the static drop misses, 2.70% on
-  VDD and 2.97% on VSS against 2%, in the port-strip rows under the band's
-  south edge. Run F's grid read 2.38% and 2.56% (the best so far); the
-  mend, a second M6 pair just outside each band edge, is written down and
-  was not run. No release run of the top was made.
-* Open items stand in `signoff/pending` with their figures: the top's
-  static drop, and the flat run's setup miss of 0.9 ps at SS on one operand
-  input (the budget's reference moves 20 ps later once the tiles' registers
-  count in the flat netlist; the top alone meets it by 8.9 ps).
-* Not done: `make signoff` from a clean checkout with `build/` emptied (each
-  level was built and signed off from this flow, but not in one clean run),
-  and `make handoff` from a clean checkout (the set was built and its check
-  passed on the built layouts).
+  release run after it (28 checks, run record "Release runs"); a clean
+  checkout's `make signoff-tile` gave SIGNOFF PASS again with the same
+  figures.
+* `capella_ssd` gives **SIGNOFF PASS** in its fourth whole run (29 checks,
+  run record "Top sign-off"): setup +5.6 ps at SS, hold +4.4 ps at FF, both
+  modes, static drop 1.54% on VDD and 1.45% on VSS against 2% at 183.85 mW,
+  die-area goal met. The drop of run 3 (2.70% and 2.97%, in the port-strip
+  rows under the band's south edge) was mended by one more M6 pair over the
+  last rows outside each band edge (run record "Top grid at the band
+  edges").
+* `signoff/pending` is empty. Flat timing across the hierarchy met at SS
+  and FF in both modes; its tightest end is an operand input (`op_tvalid`
+  into `u_ingress.hold_count[3]`) with under 0.1 ps in hand at SS, since the
+  flat netlist's port reference counts the tiles' registers too (431.4 ps
+  at SS; on G4 it lay 20.3 ps later than the top's alone).
+* Not done: the top's release run, and `make signoff` as one command from
+  a clean checkout (see "Release 1.0").
 * Known weaknesses: the SRAMs are empty cells in the top GDS, since the kit
   has no layout for them; the top's 3,752 hold cells exceed the 2,000
   counted in its floorplan (restated by class in the plan); the drc checks
   ran on the windows that the sign-off command draws, 36 of the tile's 81
-  and 310 of the top's 1,550; no coupling-noise analysis was run.
+  and 310 of the top's 1,550; no coupling-noise analysis was run; the flat
+  run's margin on the operand input above is under 0.1 ps.
 
 Where the sign-off command does not measure a target, a project script does,
 and the table names it.
@@ -85,16 +92,16 @@ and the table names it.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| function | bit-exact against the model | 13 of 13 bench runs pass at the top and 18 of 18 gate-level runs, every result beat compared; 12 of 12 and 18 of 18 at the tile | sign-off bench and gatesim, release run of the tile, whole run 3 of the top |
+| function | bit-exact against the model | 13 of 13 bench runs pass at the top and 18 of 18 gate-level runs, every result beat compared; 12 of 12 and 18 of 18 at the tile | sign-off bench and gatesim, release run of the tile, whole run 4 of the top |
 | throughput | at most 34,500 cycles per 256-token segment | 33,895 | bench `workload`, FIGURE segment_cycles |
 | latency from the tile input register | at most 12 cycles, equal in all tiles | 11 in all eight tiles, both LANES | `make latency`, `make latency-lanes4` |
 | latency from the SRAM read | at most 16 cycles, equal in all tiles | 15 in all eight tiles, both LANES | same |
-| core clock, tile | 952 ps at SS, hold at FF, 5% OCV | setup +46.3 ps, hold +8.0 ps | release run of the tile, `runs/release.rst` |
-| core clock, top | 952 ps at SS, hold at FF | setup +8.9 ps at SS, hold +4.5 ps at FF, both modes met (tiles by their views) | whole sign-off run 3 of the top, `runs/top_signoff.rst` |
-| flat timing, top with eight tiles | met at SS and FF, both modes | SS func setup **-1.0 ps** (pending), hold +17.1 ps; FF func hold +4.4 ps; SS and FF shift met (setup +319.9 ps, hold +4.4 ps) | `make flat-timing` on run `top_aspect` G4 |
-| clock, top | insertion and skew | clk at SS: top registers and SRAM pins mean 394.0 ps, spread 147.6 ps (the SRAM pins early on purpose); tile registers mean 409.8 ps, spread 57.8 ps; at FF 250.7 and 254.2 ps | `make flat-timing` |
+| core clock, tile | 952 ps at SS, hold at FF, 5% OCV | setup +46.3 ps, hold +8.0 ps | release run of the tile (run record "Release runs") |
+| core clock, top | 952 ps at SS, hold at FF | setup +5.6 ps at SS, hold +4.4 ps at FF, both modes met (tiles by their views) | whole sign-off run 4 of the top (run record "Top sign-off") |
+| flat timing, top with eight tiles | met at SS and FF, both modes | SS func setup met with under 0.1 ps in hand, hold +16.6 ps; FF func hold +4.3 ps; SS and FF shift met (setup +321.2 ps, hold +4.3 ps) | `make flat-timing` on run `top_grid` E4 |
+| clock, top | insertion and skew | clk at SS: top registers and SRAM pins mean 395.8 ps, spread 152.9 ps (the SRAM pins early on purpose); tile registers mean 410.6 ps, spread 57.8 ps; at FF 252.7 and 255.0 ps | `make flat-timing` on run `top_grid` E4 |
 | static IR drop, tile | at most 1% | 0.30% at 10.6 mW | release run of the tile |
-| static IR drop, top | at most 2%, fed at the bumps | **2.70%** on VDD, **2.97%** on VSS at 183.9 mW, pending (run F: 2.38% and 2.56%) | whole sign-off run 3 of the top |
+| static IR drop, top | at most 2%, fed at the bumps | 1.54% on VDD, 1.45% on VSS at 183.85 mW (run 3 on G4: 2.70% and 2.97%) | whole sign-off run 4 of the top |
 | SLVT share | at most 25% at each level | 0% at both levels | `make slvt` on the routed layouts |
 | outline, tile | 68% utilization at freeze, die area at most 7,051.0 um2 | 83.970 um square, 7,050.96 um2, 67.6% | `make outline`; 74.1% routed, `make figures` |
 | outline, top | landscape near 1.6:1, 62% at freeze, die area at most 150,510 um2 | 490.590 x 306.720 um, aspect 1.599, 150,473.8 um2, 62.0% | `make outline`, `make top-check`; 64.1% routed, `make figures` |
@@ -105,9 +112,9 @@ and the table names it.
 | scan | every chain shifts | 20 of 20 chains flush through the routed top (82,110 flops), 2 of 2 through the tile | `make scan-top`, `make scan-tile` |
 | equivalence | routed netlists equal to the RTL | both levels proved (top: synthesized against the RTL, routed against the synthesized with registers paired) | `make tile-equiv`, `make top-equiv` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 80% at the tile; 2 of 2 items at the top | sign-off mutants, release run of the tile, whole run 3 of the top |
-| size | about 325,000 placed cells | 8 x 27,284 routed tile cells + 99,522 routed top cells = 317,794 | runs `tile_signoff`, `top_aspect` (G4) |
-| hold cells | in the cell budget (review item 10) | tile 2,115; top 3,752 against 2,000 counted in the floorplan, restated in the plan by path class | `make hold-classes` on run `top_aspect` G4 |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 80% at the tile; 2 of 2 items at the top | sign-off mutants, release run of the tile, whole run 4 of the top |
+| size | about 325,000 placed cells | 8 x 27,284 routed tile cells + 99,525 routed top cells = 317,797 | runs `tile_signoff`, `top_grid` (E4) |
+| hold cells | in the cell budget (review item 10) | tile 2,115; top 3,752 against 2,000 counted in the floorplan, restated in the plan by path class | `make hold-classes` on run `top_grid` E4 |
 
 ## Running
 
@@ -128,13 +135,14 @@ top, the count of the top's hold cells by path class, equivalence of both
 routed netlists against the RTL, and the check of the committed bump
 sources.
 
-CI's last measured run took 24 minutes (1,436 s) on 15 cores, on the layout
-of run `top_route` F; the run on this commit's layout has not been timed
-here. The layout group sets CI's time, and in it the top's flow: at the
-1.6:1 outline the top took 32 minutes from floorplan to views beside other
-runs, 17 of them in its two detailed routes (run `top_aspect` G4), and the
-equivalence proof of the routed top follows it. No check was dropped to
-shorten it.
+CI's last measured run took 30 minutes (1,775 s) on 15 cores, at the commit
+that declared release 1.0 on run `top_aspect` G4's layout; the run on this
+commit has not been timed here. The layout group sets CI's time, and in it
+the top's flow: a clean build of the top from synthesis to GDS and views
+took 51 minutes beside a whole sign-off run; its ECO stage, which now
+routes again the 1,924 nets that the band-edge pairs meet, took 25 minutes
+in run `top_grid` E4. The equivalence proof of the routed top follows it. No check
+was dropped to shorten it.
 
 `make signoff` builds both levels to GDS, runs the whole sign-off of the tile
 and then of the top, each with `--record`, which renews `runs/signoff.csv`,
@@ -142,8 +150,8 @@ and runs the project scripts that read those runs: stage balance,
 utilization and clock figures, flat timing across the hierarchy, latency,
 scan flush, the four-state run, SLVT, fanout, hold classes, and the
 hand-off set. A release run (`signoff run NAME.toml --release`) then makes
-every check again against that record and lets nothing stand open
-(`runs/release.rst`).
+every check again against that record and lets nothing stand open (run
+record "Release runs"); the top's has not been made.
 
 Other targets:
 
@@ -174,7 +182,7 @@ redone when the content of its inputs changes, not their dates.
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS is signed off), Verilator, OpenROAD
 and KLayout, Python 3, GNU make, and the synthesis, place-and-route,
-simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+simulation and equivalence tools named in [the tools' notes](tools/README.rst),
 which also says which tool runs each step. The ASAP7 kit is read in place
 from the installed flow's platform folder. `make doc-images` also needs
 ImageMagick's `convert`.
