@@ -244,12 +244,17 @@ test:
 	tests/run_checks.sh "$(CHECKS_FUNCTION)" "$(CHECKS_LAYOUT)"
 
 # SIGN-OFF
-# Both levels are built to GDS and signed off one after the other, tile
-# first, then the project's own checks run on those results. Each run
+# Both levels are built to GDS and signed off, then the project's own checks
+# run on those results. The tile is built first, since the top reads its
+# views; then two groups run side by side: the tile's benches and whole run
+# with the checks that read it, and the top's flow and whole run with the
+# checks that read both levels (by then the tile's run has long ended: it
+# takes about 20 minutes, the top's flow about an hour). Each whole run
 # renews its level's figures in runs/signoff.csv. The top's whole run takes
-# about two and a half hours with eight jobs.
-SIGNOFF_CHECKS := signoff-tile signoff-top balance-tile figures flat-timing latency \
-                  latency-lanes4 scan-tile scan-top xcheck slvt fanout-top hold-classes handoff
+# about two and a quarter hours with eight jobs.
+SIGNOFF_TILE_CHECKS := latency latency-lanes4 xcheck signoff-tile balance-tile scan-tile
+SIGNOFF_TOP_CHECKS := top-gds signoff-top figures flat-timing scan-top slvt fanout-top \
+                      hold-classes handoff
 
 .PHONY: signoff signoff-tile signoff-top
 
@@ -260,7 +265,8 @@ signoff-top: tile top-gds
 	signoff run signoff/capella_ssd.toml -j 8 --record
 
 signoff:
-	tests/run_checks.sh "$(SIGNOFF_CHECKS)"
+	$(MAKE) --no-print-directory tile
+	tests/run_checks.sh "$(SIGNOFF_TILE_CHECKS)" "$(SIGNOFF_TOP_CHECKS)"
 
 
 # README PICTURE
