@@ -35,11 +35,13 @@ export PLATFORM_DIR SS_LIBS TECH_LEF CELL_LEFS DONT_USE SYNTH_DONT_USE MACRO_LIB
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs or settings changes.
+# Each make writes the new stamp under a name of its own, so that makes that
+# run side by side and reach the same stage never meet on it.
 # $(call stamp,FILES,SETTINGS)
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 build/.exists:
@@ -406,9 +408,10 @@ TOP_EQUIV_NETLIST := $(TOP_EQUIV)/$(TOP_EQUIV_STAGE).v
 TOP_EQUIV_WALL := 900
 TOP_EQUIV_PAIRED_WALL := 300
 
-.PHONY: tile-equiv top-equiv
+.PHONY: tile-equiv top-equiv-synth top-equiv
 
 tile-equiv: $(TILE_EQUIV)/pass
+top-equiv-synth: $(TOP_EQUIV)/synth.pass
 top-equiv: $(TOP_EQUIV)/$(TOP_EQUIV_STAGE).pass
 
 # Synthesis runs a second time to write its stages, which guide the proof,

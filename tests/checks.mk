@@ -227,21 +227,30 @@ hold-classes:
 	sed -n '/^class/,$$p' $(HOLD_CLASSES)/hold_classes.log | grep -v '^\[' ; exit $$status
 
 # ALL
-# CI runs two groups side by side. The first holds the model, the unit and
+# CI runs four groups side by side. The first holds the model, the unit and
 # latency benches, sign-off's function group with coverage and mutants, and
 # the four-state reset run. The second runs the flow of both levels through
-# detailed routing, sign-off's early checks of both placed layouts, the
-# floorplan check, the routed slack and router checks, the scan flushes,
-# the SLVT and fanout rules on the routed top, and equivalence of both
-# routed netlists. The stage balance, the clock figures and flat timing read
-# the sign-off runs of both levels, so they follow them in make signoff.
+# detailed routing, sign-off's early check of the placed top, the floorplan
+# check, the routed slack and router checks, the scan flush of the top's
+# chains, the SLVT and fanout rules on the routed top, the top's hold cells
+# by class, the check of the committed bump sources and the routed top's
+# equivalence. The third starts when the tile is built and runs, beside the
+# top's flow, sign-off's early check of the placed tile, the scan flush of
+# its chains and the tile's equivalence; the fourth proves the synthesized
+# top against the RTL as soon as synthesis ends. A group that reaches a
+# target which another group builds waits for it (tests/run_checks.sh). The
+# stage balance, the clock figures and flat timing read the sign-off runs of
+# both levels, so they follow them in make signoff.
 CHECKS_FUNCTION := model-test bench-tile bench-prescale bench-apb latency latency-lanes4 \
                    function-tile function-top xcheck
-CHECKS_LAYOUT := tile tile-early top-route top-early top-check slack-check scan-tile scan-top \
-                 slvt fanout-top hold-classes tile-equiv top-equiv bumps-check
+CHECKS_LAYOUT := tile top-synth top-route top-early top-check slack-check after:scan-tile scan-top \
+                 slvt fanout-top hold-classes bumps-check after:top-equiv-synth top-equiv
+CHECKS_TILE_LAYOUT := after:tile tile-early scan-tile tile-equiv
+CHECKS_TOP_PROOF := after:top-synth top-equiv-synth
 
 test:
-	tests/run_checks.sh "$(CHECKS_FUNCTION)" "$(CHECKS_LAYOUT)"
+	tests/run_checks.sh "$(CHECKS_FUNCTION)" "$(CHECKS_LAYOUT)" "$(CHECKS_TILE_LAYOUT)" \
+	  "$(CHECKS_TOP_PROOF)"
 
 # SIGN-OFF
 # Both levels are built to GDS and signed off, then the project's own checks
