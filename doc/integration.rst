@@ -264,7 +264,8 @@ static drop                     0.30% (2.07 mV)     VDD 1.54%, VSS 1.45%        
 The tile's figures come from its whole sign-off run on the frozen RTL (run
 ``tile_signoff``, power as recorded in ``runs/signoff.csv``), and the top's
 from its whole run 4 (layout of run ``top_grid`` E4), which gave SIGNOFF
-PASS. The top's power counts each tile at the tile's own figure and
+PASS, as did the release run on the same layout rebuilt from a clean
+checkout (run record "Release runs"). The top's power counts each tile at the tile's own figure and
 each SRAM at its Liberty power plus an assumed 3 mW, about 6 mW a macro,
 which errs high. The workload is the testbench's sustained run at the core
 period. The drops of the two levels add, and together they come to 1.84%

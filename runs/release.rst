@@ -32,9 +32,59 @@ view is listed as rebuilt and no fault is planted.
 capella_ssd
 -----------
 
-No release run of the top was made. Its record came from whole run 4 on
-the layout of run ``top_grid`` E4, with SIGNOFF PASS (29 checks, 2 h 15
-min; run record "Top sign-off"), which ended 4 h 12 min into the working
-session that made it. A release run of the same length would have ended
-after that session's time for landing, so it was not started. The top's
-release verdict stays open until a release run follows that record.
+The top's layout is that of run ``top_grid`` E4, rebuilt from a clean
+checkout by ``make signoff`` (run record "Top sign-off", run 5). Its
+record is that of whole run 4 on E4 (SIGNOFF PASS, 29 checks), which the
+rebuilt layout meets figure for figure. The release run read the rebuilt
+layout with seven jobs, beside the whole runs of run 5, and took 2 h 51
+min:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 87 s
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  structure    7 of 7 items passed, 110 s
+   PASS  bench        13 of 13 items passed, 147 s
+   PASS  coverage     4 of 4 items passed, 192 s
+   PASS  equiv        6 of 6 items passed, 320 s
+   PASS  gatesim      18 of 18 items passed, 963 s
+   PASS  mutants      2 of 2 items passed, 1381 s
+   PASS  lvs          7 of 7 items passed, 1447 s
+   PASS  rtl          7 of 7 items passed, 1481 s
+   PASS  placement    4 of 4 items passed, 1941 s
+   PASS  crossings    6 of 6 items passed, 4123 s
+   PASS  drc          3 of 3 items passed, 4141 s
+         note: the deck ran on 310 of the die's 1550 windows; --seed draws others
+   PASS  power        4 of 4 items passed, 4525 s
+   PASS  grid         7 of 7 items passed, 4819 s
+   PASS  electrical   13 of 13 items passed, 5295 s
+   PASS  parasitics   3 of 3 items passed, 5302 s
+   PASS  slack        42 of 42 items passed, 5310 s
+   PASS  corners      11 of 11 items passed, 5310 s
+   PASS  exceptions   3 of 3 items passed, 8615 s
+   PASS  clocks       16 of 16 items passed, 8616 s
+   PASS  constrained  19 of 19 items passed, 8616 s
+   PASS  sdc          21 of 21 items passed, 8617 s
+   PASS  ir           2 of 2 items passed, 8932 s
+   PASS  macros       11 of 11 items passed, 9104 s
+   PASS  routing      5 of 5 items passed, 9787 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_segment_cycles=33895 synth_cells=67398 die_area_um2=1.5047e+05
+     core_area_um2=1.5047e+05 cell_area_um2=14892 wire_length_um=2.2814e+06 power_mw=183.85
+     period_ns=0.952 setup_slack_ns=0.005572 hold_slack_ns=0.004406 timed_endpoints=1.082e+05
+     exceptions=14 excepted_endpoints=344 max_delays_ns=11.452
+   SIGNOFF PASS capella_ssd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+No item failed. The record check compared 16 figures with run 4's record
+and found them equal. The drc check ran its deck on 310 of the die's 1,550
+windows; the others were not checked. Not applicable: the configuration
+freezes nothing, the kit has no antenna rules, no view is listed as
+rebuilt and no fault is planted.
+
+The tile's release run above was made on the tile's layout as built before
+run 5; the clean checkout of run 5 rebuilt that layout and the tile's whole
+run gave the same figures (run record "Top sign-off", run 5), and the
+tile's release run was not made again on it.

@@ -55,3 +55,6 @@ top_grid,2026-12-22,capella_ssd,eco,,,,,,,,run E2: pairs over the last rows draw
 top_grid,2026-12-22,capella_ssd,route,7.1,0.0,4.5,,0,,,run E3: a buffer after a driver with no larger size; 8 slew misses left (up to 388 ps)
 top_grid,2026-12-22,capella_ssd,route,7.1,0.0,4.5,,0,15177,99525,run E4: electrical ECO up to three passes; no slew or capacitance miss; 3752 hold cells; flat timing met
 top_signoff,2026-12-22,capella_ssd,signoff,5.6,0.0,4.4,,0,14892,99525,run 4 on run top_grid E4: SIGNOFF PASS with 29 checks; static drop 1.54% VDD and 1.45% VSS; 183.85 mW
+top_signoff,2026-12-22,capella_ssd,signoff,,,,,,,,run 5: make signoff from a clean checkout at 50d031e; tile SIGNOFF PASS (27 checks); top whole run killed for want of memory after 1311 s with 11 checks passed; 14 of 15 targets passed
+top_signoff,2026-12-22,capella_ssd,release,5.6,0.0,4.4,,0,14892,99525,release run on run 5's rebuild of top_grid E4: SIGNOFF PASS with 30 checks; record 16 of 16 figures equal to run 4's
+ci_groups,2026-12-22,capella_ssd,test,,,,,,,,clean-build make test with four groups: 25 of 25 passed in 84 min at the lowest priority beside two whole runs; both levels byte for byte equal to run 5's build

@@ -230,3 +230,65 @@ The static drop fell from 2.70% to 1.54% on VDD (10.8 mV at
 +321.3 ps and +4.4 ps. The drc check ran its deck on 310 of the die's 1,550
 windows; the others were not checked. No release run of the top was made
 (run record "Release runs").
+
+Run 5: ``make signoff`` from a clean checkout
+---------------------------------------------
+
+``make signoff`` ran as one command at commit 50d031e, on a fresh machine
+with ``build/`` empty, from 16:40 to 18:19. It rebuilt both levels from
+synthesis and ran the two groups side by side. The tally, with each
+target's time:
+
+::
+
+   === latency (34 s)          --- latency passed
+   === latency-lanes4 (33 s)   --- latency-lanes4 passed
+   === xcheck (3 s)            --- xcheck passed
+   === signoff-tile (1464 s)   SIGNOFF PASS ssd_tile: 27 passed
+   === balance-tile (34 s)     --- balance-tile passed
+   === scan-tile (3 s)         --- scan-tile passed
+   === top-gds (4059 s)        --- top-gds passed
+   === signoff-top (1311 s)    make[1]: *** [tests/checks.mk:265: signoff-top] Killed
+   === figures (103 s)         --- figures passed
+   === flat-timing (81 s)      --- flat-timing passed
+   === scan-top (16 s)         --- scan-top passed
+   === slvt (25 s)             --- slvt passed
+   === fanout-top (42 s)       --- fanout-top passed
+   === hold-classes (13 s)     --- hold-classes passed
+   === handoff (168 s)         --- handoff passed
+   failed: signoff-top
+   14 passed, 1 failed
+
+The tile's whole run with ``--record`` gave SIGNOFF PASS with the figures
+of its record (setup +46.3 ps, hold +8.0 ps, 10.59 mW); the file
+``runs/signoff.csv`` came out unchanged. The top's flow took 4,059 s
+from synthesis to the checked GDS beside the tile's whole run (synthesis
+to placement 2 min, tree and its global route 6 min, detailed route 18
+min, ECO stage 34 min, GDS merge and check 5 min).
+
+The top's whole run was killed by the kernel for want of memory 1,311 s in,
+after mutants had passed (11 checks, all PASS): beside it ran the top's
+release run (below) and a clean-build ``make test`` of the next commit in
+another checkout, and the kernel log reads ``Out of memory: Killed process
+14533 (python3) ... anon-rss:18080340kB``. The machine has 47 GB. That is
+a fault of the run's surroundings, not of the design; the checks that read
+the whole run's parasitics (figures, flat timing, hand-off) had what they
+needed, since the parasitics item had ended before the kill, and they
+passed: flat timing met at SS and FF in both modes with the figures of E4
+(SS func setup met with under 0.1 ps in hand, hold +16.6 ps; FF func hold
++4.3 ps).
+
+The same build was then run through ``make signoff-top`` alone (whole run
+with ``--record`` and eight jobs, from 19:39), beside the end of the
+release run and the tile's second release run. It had not ended when this
+record was written.
+
+The top's release run (``--release``, seven jobs, 17:50 to 20:41) read the
+same rebuilt layout and gave SIGNOFF PASS with 30 checks, its record check
+finding all 16 figures equal to run 4's (run record "Release runs").
+
+A clean-build ``make test`` of the next commit on the same machine, at the
+lowest priority beside these runs, gave the same files byte for byte at
+every stage of both levels (the top's synthesized netlist, placement, tree,
+route and final database, DEF and netlist; the tile's final database, DEF
+and GDS).

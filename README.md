@@ -30,60 +30,66 @@ figures, `runs/signoff.csv`.
 
 This commit is release 1.0 of Capella-SSD, made from the layout of run
 `top_grid` E4 (run `top_aspect` G4's placement and routes with one more
-supply pair at each band edge, added by the ECO stage). Both levels give
-**SIGNOFF PASS** in whole sign-off runs with `--record`: `ssd_tile` in 28
-checks, `capella_ssd` in 29 (whole run 4). It contains the frozen RTL and
-its testbenches, the constraints by mode, the flow of both levels from
-synthesis to GDS with its ECO stages, the sign-off configuration, the plan,
-interface and integration notes, the run records, and `make handoff`, which
-builds the hand-off set (GDS, LEF, routed netlists, Liberty at SS and FF,
-sign-off SPEF and stand-alone SDCs of both levels, with a manifest and
-SHA256 sums). Open at release:
+supply pair at each band edge, added by the ECO stage), as `make` rebuilds
+it from a clean checkout. Both levels give **SIGNOFF PASS**:
 
-* the top's release run (`signoff run signoff/capella_ssd.toml --release`)
-  was not made; the tile's passed;
-* `make signoff` was not run as one command from a clean checkout; a clean
-  checkout rebuilt both levels equal byte for byte to the layouts that the
-  whole runs signed off, gave the tile's SIGNOFF PASS again, and built the
-  hand-off set with its check passing (files equal but for the date line of
-  each SPEF);
+* `ssd_tile`: whole run with `--record` (28 checks) and release run
+  (28 checks); whole run again on the clean rebuild of run 5 (27 checks,
+  same figures); a second release run on that rebuild had not ended
+  when this commit was made
+* `capella_ssd`: whole run 4 with `--record` (29 checks), and on the clean
+  rebuild of run 5 the release run (`--release`, 30 checks, every figure
+  equal to run 4's record); the whole run with `--record` on that
+  rebuild had not ended when this commit was made.
+
+It contains the frozen RTL and its testbenches, the constraints by mode,
+the flow of both levels from synthesis to GDS with its ECO stages, the
+sign-off configuration, the plan, interface and integration notes, the run
+records, and `make handoff`, which builds the hand-off set (GDS, LEF,
+routed netlists, Liberty at SS and FF, sign-off SPEF and stand-alone SDCs
+of both levels, with a manifest and SHA256 sums). The figures below come
+from run 5, `make signoff` from a clean checkout at commit 50d031e, whose
+flow this commit keeps unchanged (run record "Top sign-off"). Open at
+release:
+
+* `make signoff` as one command gave 14 of 15 targets passing: the top's
+  whole run was killed by the kernel for want of memory when other runs
+  were started beside it, and was run again alone on the same build
+  (`make signoff-top`, see above);
 * the top's hold cells: 3,752 against the 2,000 counted in the floorplan,
-  restated in the plan.
+  restated in the plan;
+* CI takes about 80 minutes against its aim of 30 (see "Running").
 
 ## Status
 
-The figures below come from the layout of run `top_grid` E4 and from the
-whole sign-off runs of both levels on this commit's flow; `runs/signoff.csv`
-holds both levels' records from those runs.
+The figures below come from the layout of run `top_grid` E4 as rebuilt in
+run 5 and from the whole and release sign-off runs of both levels;
+`runs/signoff.csv` holds both levels' records.
 
 * **RTL freeze** is declared in the plan (section "RTL freeze"). The
   outline at freeze, from `make outline`: tile 83.970 x 83.970 um (7,051.0
   um2) at 67.6%; top 490.590 x 306.720 um (150,473.8 um2, aspect 1.599) at
   62.0%. Both meet the die-area goals of the locked limits.
-* `ssd_tile` gives **SIGNOFF PASS** in a whole run with `--record` and in a
-  release run after it (28 checks, run record "Release runs"); a clean
-  checkout's `make signoff-tile` gave SIGNOFF PASS again with the same
-  figures.
-* `capella_ssd` gives **SIGNOFF PASS** in its fourth whole run (29 checks,
-  run record "Top sign-off"): setup +5.6 ps at SS, hold +4.4 ps at FF, both
-  modes, static drop 1.54% on VDD and 1.45% on VSS against 2% at 183.85 mW,
-  die-area goal met. The drop of run 3 (2.70% and 2.97%, in the port-strip
-  rows under the band's south edge) was mended by one more M6 pair over the
-  last rows outside each band edge (run record "Top grid at the band
-  edges").
+* `ssd_tile` gives **SIGNOFF PASS** in a whole run with `--record` and in
+  release runs (run record "Release runs").
+* `capella_ssd` gives **SIGNOFF PASS** in whole run 4 and in the release
+  run on run 5's rebuild (run records "Top sign-off" and "Release runs"):
+  setup +5.6 ps at SS, hold +4.4 ps at FF, both modes, static drop 1.54% on
+  VDD and 1.45% on VSS against 2% at 183.85 mW, die-area goal met. The drop
+  of run 3 (2.70% and 2.97%, in the port-strip rows under the band's south
+  edge) was mended by one more M6 pair over the last rows outside each band
+  edge (run record "Top grid at the band edges").
 * `signoff/pending` is empty. Flat timing across the hierarchy met at SS
   and FF in both modes; its tightest end is an operand input (`op_tvalid`
   into `u_ingress.hold_count[3]`) with under 0.1 ps in hand at SS, since the
   flat netlist's port reference counts the tiles' registers too (431.4 ps
   at SS; on G4 it lay 20.3 ps later than the top's alone).
-* Not done: the top's release run, and `make signoff` as one command from
-  a clean checkout (see "Release 1.0").
 * Known weaknesses: the SRAMs are empty cells in the top GDS, since the kit
   has no layout for them; the top's 3,752 hold cells exceed the 2,000
   counted in its floorplan (restated by class in the plan); the drc checks
   ran on the windows that the sign-off command draws, 36 of the tile's 81
   and 310 of the top's 1,550; no coupling-noise analysis was run; the flat
-  run's margin on the operand input above is under 0.1 ps.
+  run's margin on the operand input above is under 0.1 ps; CI's time.
 
 Where the sign-off command does not measure a target, a project script does,
 and the table names it.
@@ -92,16 +98,16 @@ and the table names it.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| function | bit-exact against the model | 13 of 13 bench runs pass at the top and 18 of 18 gate-level runs, every result beat compared; 12 of 12 and 18 of 18 at the tile | sign-off bench and gatesim, release run of the tile, whole run 4 of the top |
+| function | bit-exact against the model | 13 of 13 bench runs pass at the top and 18 of 18 gate-level runs, every result beat compared; 12 of 12 and 18 of 18 at the tile | sign-off bench and gatesim, release runs of both levels (run record "Release runs") |
 | throughput | at most 34,500 cycles per 256-token segment | 33,895 | bench `workload`, FIGURE segment_cycles |
 | latency from the tile input register | at most 12 cycles, equal in all tiles | 11 in all eight tiles, both LANES | `make latency`, `make latency-lanes4` |
 | latency from the SRAM read | at most 16 cycles, equal in all tiles | 15 in all eight tiles, both LANES | same |
 | core clock, tile | 952 ps at SS, hold at FF, 5% OCV | setup +46.3 ps, hold +8.0 ps | release run of the tile (run record "Release runs") |
-| core clock, top | 952 ps at SS, hold at FF | setup +5.6 ps at SS, hold +4.4 ps at FF, both modes met (tiles by their views) | whole sign-off run 4 of the top (run record "Top sign-off") |
-| flat timing, top with eight tiles | met at SS and FF, both modes | SS func setup met with under 0.1 ps in hand, hold +16.6 ps; FF func hold +4.3 ps; SS and FF shift met (setup +321.2 ps, hold +4.3 ps) | `make flat-timing` on run `top_grid` E4 |
-| clock, top | insertion and skew | clk at SS: top registers and SRAM pins mean 395.8 ps, spread 152.9 ps (the SRAM pins early on purpose); tile registers mean 410.6 ps, spread 57.8 ps; at FF 252.7 and 255.0 ps | `make flat-timing` on run `top_grid` E4 |
+| core clock, top | 952 ps at SS, hold at FF | setup +5.6 ps at SS, hold +4.4 ps at FF, both modes met (tiles by their views) | whole sign-off run 4 of the top, and the top's release run on run 5's rebuild (run records "Top sign-off", "Release runs") |
+| flat timing, top with eight tiles | met at SS and FF, both modes | SS func setup met with under 0.1 ps in hand, hold +16.6 ps; FF func hold +4.3 ps; SS and FF shift met (setup +321.2 ps, hold +4.3 ps) | `make flat-timing` in run 5 (`make signoff`, rebuild of `top_grid` E4) |
+| clock, top | insertion and skew | clk at SS: top registers and SRAM pins mean 395.8 ps, spread 152.9 ps (the SRAM pins early on purpose); tile registers mean 410.6 ps, spread 57.8 ps; at FF 252.7 and 255.0 ps | `make flat-timing` in run 5 (`make signoff`, rebuild of `top_grid` E4) |
 | static IR drop, tile | at most 1% | 0.30% at 10.6 mW | release run of the tile |
-| static IR drop, top | at most 2%, fed at the bumps | 1.54% on VDD, 1.45% on VSS at 183.85 mW (run 3 on G4: 2.70% and 2.97%) | whole sign-off run 4 of the top |
+| static IR drop, top | at most 2%, fed at the bumps | 1.54% on VDD, 1.45% on VSS at 183.85 mW (run 3 on G4: 2.70% and 2.97%) | whole sign-off run 4 of the top, release run on run 5's rebuild |
 | SLVT share | at most 25% at each level | 0% at both levels | `make slvt` on the routed layouts |
 | outline, tile | 68% utilization at freeze, die area at most 7,051.0 um2 | 83.970 um square, 7,050.96 um2, 67.6% | `make outline`; 74.1% routed, `make figures` |
 | outline, top | landscape near 1.6:1, 62% at freeze, die area at most 150,510 um2 | 490.590 x 306.720 um, aspect 1.599, 150,473.8 um2, 62.0% | `make outline`, `make top-check`; 64.1% routed, `make figures` |
@@ -112,9 +118,9 @@ and the table names it.
 | scan | every chain shifts | 20 of 20 chains flush through the routed top (82,110 flops), 2 of 2 through the tile | `make scan-top`, `make scan-tile` |
 | equivalence | routed netlists equal to the RTL | both levels proved (top: synthesized against the RTL, routed against the synthesized with registers paired) | `make tile-equiv`, `make top-equiv` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 80% at the tile; 2 of 2 items at the top | sign-off mutants, release run of the tile, whole run 4 of the top |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 80% at the tile; 2 of 2 items at the top | sign-off mutants, release runs of both levels |
 | size | about 325,000 placed cells | 8 x 27,284 routed tile cells + 99,525 routed top cells = 317,797 | runs `tile_signoff`, `top_grid` (E4) |
-| hold cells | in the cell budget (review item 10) | tile 2,115; top 3,752 against 2,000 counted in the floorplan, restated in the plan by path class | `make hold-classes` on run `top_grid` E4 |
+| hold cells | in the cell budget (review item 10) | tile 2,115; top 3,752 against 2,000 counted in the floorplan, restated in the plan by path class | `make hold-classes` in run 5 (rebuild of `top_grid` E4) |
 
 ## Running
 
@@ -122,27 +128,42 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs two groups of make targets side by side and prints a closing line
-`N passed, N failed`. The first group: the model tests, the unit
+It runs four groups of make targets side by side and prints a closing line
+`N passed, N failed`. The function group: the model tests, the unit
 testbenches, the latency testbench at LANES = 8 and 4, the sign-off function
 checks of both levels (lock, design, bench and coverage, and the mutants at
-the top) and the four-state reset run. The second group: the flow of both
+the top) and the four-state reset run. The layout group: the flow of both
 levels at full size through detailed routing and the routing ECO, the early
-sign-off runs of both placed layouts, the floorplan check, the routed slack
-and router check against `signoff/pending`, the scan flush of every chain in
-both routed netlists, the SLVT share and the tile-fanout rule on the routed
-top, the count of the top's hold cells by path class, equivalence of both
-routed netlists against the RTL, and the check of the committed bump
-sources.
+sign-off run of the placed top, the floorplan check, the routed slack and
+router check against `signoff/pending`, the scan flush of every chain in the
+routed top, the SLVT share and the tile-fanout rule on the routed top, the
+count of the top's hold cells by path class, the check of the committed
+bump sources and equivalence of the routed top. Once the tile is built, a
+third group runs the early sign-off run of the placed tile, the scan flush
+of its chains and equivalence of the routed tile against the RTL; once the
+top is synthesized, a fourth proves the synthesized top against the RTL. A
+group waits for a target that another group builds (`after:` in
+`tests/run_checks.sh`).
 
-CI's last measured run took 30 minutes (1,775 s) on 15 cores, at the commit
-that declared release 1.0 on run `top_aspect` G4's layout; the run on this
-commit has not been timed here. The layout group sets CI's time, and in it
-the top's flow: a clean build of the top from synthesis to GDS and views
-took 51 minutes beside a whole sign-off run; its ECO stage, which now
-routes again the 1,924 nets that the band-edge pairs meet, took 25 minutes
-in run `top_grid` E4. The equivalence proof of the routed top follows it. No check
-was dropped to shorten it.
+CI's run of commit 50d031e took 4,821 s (80 minutes) on a clean
+checkout, against an aim of 30 minutes. Almost all of it is the top's
+flow, which the layout group waits for: in run 5 it took 4,059 s from
+synthesis to the checked GDS (detailed route 18 minutes; the ECO stage 34
+minutes, of which 13 minutes route again the 1,924 nets that the band-edge
+supply pairs meet and 18 minutes route the two electrical passes' changes).
+The function group ends within about 16 minutes, and the checks after the
+top's route take about 7 minutes together, 5 of them the placed top's
+early sign-off run. This commit runs the tile's early
+check, scan flush and proof, and the proof of the synthesized top against
+the RTL, in groups of their own beside the top's flow, which takes about 4
+minutes of checks off CI's path; a clean-build `make test` of it passed 25
+of 25 in 84 minutes at the lowest priority beside two whole sign-off runs,
+so its time on an idle machine was not measured here. No check was dropped.
+CI stays above its aim until the ECO stage's routing shrinks. Drawing the
+band-edge pairs in the grid stage before the first route, and routing only
+the nets that the electrical passes change, are the ways to it; neither
+was tried, since both change the layout and call for new sign-off runs,
+which this release does not make.
 
 `make signoff` builds both levels to GDS, runs the whole sign-off of the tile
 and then of the top, each with `--record`, which renews `runs/signoff.csv`,
@@ -151,7 +172,9 @@ utilization and clock figures, flat timing across the hierarchy, latency,
 scan flush, the four-state run, SLVT, fanout, hold classes, and the
 hand-off set. A release run (`signoff run NAME.toml --release`) then makes
 every check again against that record and lets nothing stand open (run
-record "Release runs"); the top's has not been made.
+record "Release runs"). The top's whole run and a release run beside it
+need more than the 47 GB of the machine that ran them once a third heavy
+run joins them (run record "Top sign-off", run 5).
 
 Other targets:
 
