@@ -85,6 +85,21 @@ freezes nothing, the kit has no antenna rules, no view is listed as
 rebuilt and no fault is planted.
 
 The tile's release run above was made on the tile's layout as built before
-run 5; the clean checkout of run 5 rebuilt that layout and the tile's whole
-run gave the same figures (run record "Top sign-off", run 5), and the
-tile's release run was not made again on it.
+run 5. A second release run of the tile (four jobs, 20:42 to 21:22, beside
+the top's whole run) read the tile as run 5 rebuilt it from the clean
+checkout:
+
+::
+
+   PASS  slack        30 of 30 items passed, 898 s
+   PASS  routing      5 of 5 items passed, 952 s
+   PASS  drc          3 of 3 items passed, 2211 s
+   PASS  ir           2 of 2 items passed, 2245 s
+   PASS  gatesim      18 of 18 items passed, 2315 s
+   PASS  mutants      2 of 2 items passed, 2431 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS ssd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+No item failed; the record check found all 15 figures equal to the
+tile's record.

@@ -58,3 +58,4 @@ top_signoff,2026-12-22,capella_ssd,signoff,5.6,0.0,4.4,,0,14892,99525,run 4 on r
 top_signoff,2026-12-22,capella_ssd,signoff,,,,,,,,run 5: make signoff from a clean checkout at 50d031e; tile SIGNOFF PASS (27 checks); top whole run killed for want of memory after 1311 s with 11 checks passed; 14 of 15 targets passed
 top_signoff,2026-12-22,capella_ssd,release,5.6,0.0,4.4,,0,14892,99525,release run on run 5's rebuild of top_grid E4: SIGNOFF PASS with 30 checks; record 16 of 16 figures equal to run 4's
 ci_groups,2026-12-22,capella_ssd,test,,,,,,,,clean-build make test with four groups: 25 of 25 passed in 84 min at the lowest priority beside two whole runs; both levels byte for byte equal to run 5's build
+tile_signoff,2026-12-22,ssd_tile,release,46.3,0.0,8.0,,0,,,second release run on run 5's clean rebuild of the tile: SIGNOFF PASS with 28 checks; record 15 of 15 equal

@@ -35,8 +35,8 @@ it from a clean checkout. Both levels give **SIGNOFF PASS**:
 
 * `ssd_tile`: whole run with `--record` (28 checks) and release run
   (28 checks); whole run again on the clean rebuild of run 5 (27 checks,
-  same figures); a second release run on that rebuild had not ended
-  when this commit was made
+  same figures) and a second release run on that rebuild (28 checks,
+  every figure equal to the record)
 * `capella_ssd`: whole run 4 with `--record` (29 checks), and on the clean
   rebuild of run 5 the release run (`--release`, 30 checks, every figure
   equal to run 4's record); the whole run with `--record` on that
