@@ -59,3 +59,4 @@ top_signoff,2026-12-22,capella_ssd,signoff,,,,,,,,run 5: make signoff from a cle
 top_signoff,2026-12-22,capella_ssd,release,5.6,0.0,4.4,,0,14892,99525,release run on run 5's rebuild of top_grid E4: SIGNOFF PASS with 30 checks; record 16 of 16 figures equal to run 4's
 ci_groups,2026-12-22,capella_ssd,test,,,,,,,,clean-build make test with four groups: 25 of 25 passed in 84 min at the lowest priority beside two whole runs; both levels byte for byte equal to run 5's build
 tile_signoff,2026-12-22,ssd_tile,release,46.3,0.0,8.0,,0,,,second release run on run 5's clean rebuild of the tile: SIGNOFF PASS with 28 checks; record 15 of 15 equal
+top_signoff,2026-12-22,capella_ssd,signoff,,,,,,,,run 5 again: make signoff-top on the same clean build; 24 checks passed and none failed when stopped at the end of the session; power ir routing levels goals record not reported

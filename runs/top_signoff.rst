@@ -278,10 +278,43 @@ passed: flat timing met at SS and FF in both modes with the figures of E4
 (SS func setup met with under 0.1 ps in hand, hold +16.6 ps; FF func hold
 +4.3 ps).
 
-The same build was then run through ``make signoff-top`` alone (whole run
+The same build was then run through ``make signoff-top`` (whole run
 with ``--record`` and eight jobs, from 19:39), beside the end of the
-release run and the tile's second release run. It had not ended when this
-record was written.
+release run and the tile's second release run. When this record was
+written, 2 h 27 min into the run, 24 checks had reported, all PASS, and
+power, ir, routing, levels, goals and record had not; the run was stopped
+at the end of the working session, before its verdict, so it gave none
+and did not renew ``runs/signoff.csv``. The checks that had reported:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 79 s
+   PASS  design       14 of 14 items passed, 102 s
+   PASS  bench        13 of 13 items passed, 108 s
+   PASS  coverage     4 of 4 items passed, 186 s
+   PASS  equiv        6 of 6 items passed, 232 s
+   PASS  gatesim      18 of 18 items passed, 727 s
+   PASS  mutants      2 of 2 items passed, 1102 s
+   PASS  placement    4 of 4 items passed, 1131 s
+   PASS  crossings    6 of 6 items passed, 1200 s
+   PASS  lvs          7 of 7 items passed, 1355 s
+   PASS  rtl          7 of 7 items passed, 1546 s
+   PASS  grid         7 of 7 items passed, 3124 s
+   PASS  drc          3 of 3 items passed, 3555 s
+   PASS  electrical   13 of 13 items passed, 4449 s
+   PASS  parasitics   3 of 3 items passed, 4461 s
+   PASS  slack        42 of 42 items passed, 4474 s
+   PASS  corners      11 of 11 items passed, 4474 s
+   PASS  exceptions   3 of 3 items passed, 8237 s
+   PASS  constrained  19 of 19 items passed, 8239 s
+   PASS  clocks       16 of 16 items passed, 8239 s
+   PASS  sdc          21 of 21 items passed, 8240 s
+   PASS  macros       11 of 11 items passed, 8245 s
+
+The six that had not reported passed on the same rebuilt layout in the
+release run below.
 
 The top's release run (``--release``, seven jobs, 17:50 to 20:41) read the
 same rebuilt layout and gave SIGNOFF PASS with 30 checks, its record check

@@ -39,8 +39,9 @@ it from a clean checkout. Both levels give **SIGNOFF PASS**:
   every figure equal to the record)
 * `capella_ssd`: whole run 4 with `--record` (29 checks), and on the clean
   rebuild of run 5 the release run (`--release`, 30 checks, every figure
-  equal to run 4's record); the whole run with `--record` on that
-  rebuild had not ended when this commit was made.
+  equal to run 4's record). A whole run with `--record` on that rebuild
+  had passed 24 checks, with none failed, when this commit was made; its
+  power, ir, routing and record checks had not reported.
 
 It contains the frozen RTL and its testbenches, the constraints by mode,
 the flow of both levels from synthesis to GDS with its ECO stages, the
@@ -49,13 +50,15 @@ records, and `make handoff`, which builds the hand-off set (GDS, LEF,
 routed netlists, Liberty at SS and FF, sign-off SPEF and stand-alone SDCs
 of both levels, with a manifest and SHA256 sums). The figures below come
 from run 5, `make signoff` from a clean checkout at commit 50d031e, whose
-flow this commit keeps unchanged (run record "Top sign-off"). Open at
+flow and constraints this commit keeps unchanged; only the order in which
+CI runs its checks changed (run record "Top sign-off"). Open at
 release:
 
 * `make signoff` as one command gave 14 of 15 targets passing: the top's
   whole run was killed by the kernel for want of memory when other runs
-  were started beside it, and was run again alone on the same build
-  (`make signoff-top`, see above);
+  were started beside it, and its run again on the same build (`make
+  signoff-top`) gave no verdict before this commit (see above), so the
+  top's sign-off on the clean rebuild rests on its release run;
 * the top's hold cells: 3,752 against the 2,000 counted in the floorplan,
   restated in the plan;
 * CI takes about 80 minutes against its aim of 30 (see "Running").
