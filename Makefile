@@ -248,7 +248,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.stamp
 	$(call pnr,flow/top_pdn.tcl,$(TOP)/logs/pdn.log)
 
 $(TOP)/place.stamp: FORCE | $(TOP)/pdn.odb
-	$(call stamp,$(TOP)/pdn.odb $(TOP_FUNC_SDC) flow/top_libraries.tcl flow/top_settings.tcl flow/top_place.tcl flow/top_pins.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/timing_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(DONT_USE))
+	$(call stamp,$(TOP)/pdn.odb $(TOP_FUNC_SDC) flow/top_libraries.tcl flow/top_settings.tcl flow/top_place.tcl flow/top_grid.tcl flow/top_pins.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/timing_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(DONT_USE))
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call pnr,flow/top_place.tcl,$(TOP)/logs/place.log)
@@ -284,13 +284,16 @@ top-early: $(TOP)/place.odb
 # TOP CLOCK TREE AND ROUTING
 # SRAM clock pins come off the macro tree and take their clock early, and
 # each tile clock pin is driven early by the tile's insertion delay at SS.
+# The ingress registers capture TOP_INGRESS_CLOCK_EARLY ps ahead of the
+# registers' mean at SS, off the operand inputs' hold paths.
 TOP_SRAM_CLOCK_EARLY := 100
 TOP_TILE_INSERTION_SS := 150.8
+TOP_INGRESS_CLOCK_EARLY := 30
 TOP_SETUP_MARGIN := 20
 TOP_HOLD_MARGIN := 5
 TOP_FF_TILE_LIB := $(TILE)/views/ssd_tile_ff.lib
 
-export TOP_SRAM_CLOCK_EARLY TOP_TILE_INSERTION_SS TOP_SETUP_MARGIN TOP_HOLD_MARGIN
+export TOP_SRAM_CLOCK_EARLY TOP_TILE_INSERTION_SS TOP_INGRESS_CLOCK_EARLY TOP_SETUP_MARGIN TOP_HOLD_MARGIN
 
 .PHONY: top-cts top-groute-tree top-route
 
@@ -299,7 +302,7 @@ top-groute-tree: $(TOP)/cts_groute.odb
 top-route: $(TOP)/final.odb
 
 $(TOP)/cts.stamp: FORCE | $(TOP)/place.odb
-	$(call stamp,$(TOP)/place.odb $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_cts.tcl flow/top_clock_taps.tcl flow/top_repair.tcl flow/top_scan_order.tcl flow/tile_scan_order.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SRAM_CLOCK_EARLY) $(TOP_TILE_INSERTION_SS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call stamp,$(TOP)/place.odb $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_cts.tcl flow/top_clock_taps.tcl flow/top_repair.tcl flow/top_scan_order.tcl flow/tile_scan_order.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SRAM_CLOCK_EARLY) $(TOP_TILE_INSERTION_SS) $(TOP_INGRESS_CLOCK_EARLY) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call pnr,flow/top_cts.tcl,$(TOP)/logs/cts.log)
@@ -320,11 +323,10 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	cat $(TOP)/reports/route_stage.rpt
 
 # ROUTING ECO
-# The band-edge supply pairs are added and the nets that they meet are
-# routed again, as are the routed database's last markers; then the
-# electrical ECO, and the final database, netlist and parasitics.
+# The routed database's last markers are routed again; then the electrical
+# ECO, and the final database, netlist and parasitics.
 $(TOP)/eco.stamp: FORCE | $(TOP)/route.odb
-	$(call stamp,$(TOP)/route.odb $(TOP)/reports/route_stage.drc.rpt $(TOP)/reports/route_stage.rpt $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_eco.tcl flow/top_grid.tcl flow/top_clock_taps.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE))
+	$(call stamp,$(TOP)/route.odb $(TOP)/reports/route_stage.drc.rpt $(TOP)/reports/route_stage.rpt $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/top_corners.tcl flow/top_settings.tcl flow/top_eco.tcl flow/top_clock_taps.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE))
 
 $(TOP)/final.odb: $(TOP)/eco.stamp
 	$(call pnr,flow/top_eco.tcl,$(TOP)/logs/eco.log)

@@ -152,20 +152,24 @@ proc remove_tap_chain {chain pins} {
 # chain moves to the tap that the measured slope favours, and this repeats
 # until the pins land within a few ps of the aim.
 proc hang_on_tree {taps insts aim name} {
+  hang_pins_on_tree $taps [lmap inst $insts {$inst findITerm clk}] $aim $name
+}
+
+# The same for any clock pins, given as iterms that are on no net.
+proc hang_pins_on_tree {taps iterms aim name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set sx 0.0
   set sy 0.0
   set pins {}
-  foreach inst $insts {
-    set iterm [$inst findITerm clk]
+  foreach iterm $iterms {
     lassign [$iterm getAvgXY] ok x y
     set sx [expr {$sx + double($x) / $dbu}]
     set sy [expr {$sy + double($y) / $dbu}]
-    lappend pins [$inst getName]/clk
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  set x [expr {$sx / [llength $insts]}]
-  set y [expr {$sy / [llength $insts]}]
+  set x [expr {$sx / [llength $iterms]}]
+  set y [expr {$sy / [llength $iterms]}]
   set behind $::top_tap_buffer_delay
   set slope $::top_tap_slope
   lassign [nearest_tap $taps $x $y $aim $behind $slope] net arrival distance near
@@ -233,6 +237,20 @@ proc early_pin_report {file} {
     }
     puts $report [format "%-28s %10s %10s %10s %10s" $inst {*}$row]
   }
+  foreach inst [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match ingress_clk_* [$inst getName]] ? [$inst getName] : [continue]}
+  }]] {
+    set row {}
+    foreach corner {ss ff} {
+      set arrival [clock_arrival $inst/Y $corner]
+      if {$arrival eq ""} {
+        lappend row - -
+      } else {
+        lappend row [format %.1f $arrival] [format %.1f [expr {[dict get $means $corner] - $arrival}]]
+      }
+    }
+    puts $report [format "%-28s %10s %10s %10s %10s" $inst {*}$row]
+  }
   close $report
 }
 
@@ -272,7 +290,7 @@ proc retune_early_taps {sram_early tile_insertion} {
   set dbu [$block getDbUnitsPerMicron]
   set mean [mean_clock_arrival clk ss]
   set taps [lmap tap [clock_taps clk ss] {
-    expr {[regexp {^((sram|tile)_clk_|clock_repeater_)} [[lindex $tap 0] getName]] ? [continue] : $tap}
+    expr {[regexp {^((sram|tile|ingress)_clk_|clock_repeater_)} [[lindex $tap 0] getName]] ? [continue] : $tap}
   }]
   foreach inst [$block getInsts] {
     if {![regexp {^(sram|tile)_clk_} [$inst getName] -> kind]} {

@@ -57,6 +57,56 @@ foreach tile [lsort -dictionary [lmap inst [$block getInsts] {
 }]] {
   hang_on_tree $taps [list [$block findInst $tile]] [expr {$mean_ss - $::env(TOP_TILE_INSERTION_SS)}] tile_clk_$tile
 }
+
+# Whether a clock net lies behind a clock gate.
+proc gated_clock_net {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    if {![string match BUF* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# INGRESS ON AN EARLY BRANCH
+# The operand inputs' minimum delay of 0 counts from the registers' mean
+# arrival, and the ingress registers captured about 32 ps after it at FF, so
+# hold repair put four buffers on op_tvalid's shared nets ahead of the
+# setup-critical hold_count (run top_grid E4). The ingress registers on the
+# plain clock are hung on the tree TOP_INGRESS_CLOCK_EARLY ps ahead of the
+# mean at SS. The beat registers stay behind their clock gate, whose enable
+# check would lose the gate's own insertion of about 100 ps on top.
+set ingress_registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match u_ingress.* [$inst getName]] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  if {![gated_clock_net [$clock_pin getNet]]} {
+    lappend ingress_registers $clock_pin
+  }
+}
+if {[llength $ingress_registers] == 0} {
+  error "ingress: no register on the plain clock found"
+}
+puts "ingress: [llength $ingress_registers] registers on the plain clock"
+foreach pin $ingress_registers {
+  $pin disconnect
+}
+hang_pins_on_tree $taps $ingress_registers [expr {$mean_ss - $::env(TOP_INGRESS_CLOCK_EARLY)}] ingress_clk_registers
 detailed_placement
 
 # The tree is kept from here on. Repair would otherwise move the registers'

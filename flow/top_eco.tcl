@@ -114,37 +114,17 @@ proc move_cells {cells} {
   return [lsort -unique $nets]
 }
 
-# POWER GRID ECO
-# The supply wiring is taken up and drawn again with the band-edge pairs
-# (flow/top_grid.tcl), over the routed signal nets. The router's check then
-# names each net that a new strap or via meets, and the routing rounds below
-# route those nets again around the straps, which stay as drawn. The
-# router's check after the last round is the stage's verdict.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-set_voltage_domain -name CORE -power VDD -ground VSS
-set top_grid_edge_pairs 1
-source flow/top_grid.tcl
-pdngen -ripup
-pdngen
-global_connect
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $build/reports/eco_pdn_$net.rpt
-}
-set_thread_count 8
-detailed_route {*}$route_layers -check_only -output_drc $build/reports/grid_eco.drc.rpt
-set_thread_count 4
-
 # ROUTING ECO
 # The routed database may keep a few markers that the router's own rounds
-# did not open. The first round takes the signal nets of every marker (a
-# clock net only where a marker has no other), removes their wires and
-# routes them again around the wires that stay. The second takes every net
-# of the markers left, clocks too. The third moves the cells under the
+# did not open. The band-edge supply pairs are drawn at placement, before
+# the first route (flow/top_place.tcl). The first round takes the signal
+# nets of every marker (a clock net only where a marker has no other),
+# removes their wires and routes them again around the wires that stay.
+# The second takes every net of the markers left, clocks too. The third moves the cells under the
 # markers left along their rows and reroutes all of their nets: a short
 # against the keep-out outlasted two rounds of rerouting alone (run
 # top_route, C).
-set drc_file $build/reports/grid_eco.drc.rpt
+set drc_file $build/reports/route_stage.drc.rpt
 set rerouted {}
 for {set round 1} {$round <= 3} {incr round} {
   set markers [marker_nets $drc_file]
@@ -247,13 +227,13 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 for {set pass 1} {$pass <= 3} {incr pass} {
   set resized {}
   set violators {}
+  # A refused extraction leaves the limits unchecked, so the stage stops.
   if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-    puts "electrical ECO skipped, extraction refused: $message"
-  } else {
-    write_spef $build/eco.spef
-    read_spef $build/eco.spef
-    set violators [electrical_violators]
+    error "electrical ECO pass $pass: extraction refused: $message"
   }
+  write_spef $build/eco.spef
+  read_spef $build/eco.spef
+  set violators [electrical_violators]
   foreach pin $violators {
     set net [get_nets -of_objects [get_pins $pin]]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
@@ -336,12 +316,10 @@ write_verilog $build/final.v
 # TIMING ON EXTRACTED WIRES
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-  puts "extraction refused: $message"
-  estimate_parasitics -global_routing
-} else {
-  write_spef $build/final.spef
-  read_spef $build/final.spef
+  error "final extraction refused: $message"
 }
+write_spef $build/final.spef
+read_spef $build/final.spef
 timing_report $build/reports route
 corner_report $build/reports/route.corners.rpt
 early_pin_report $build/reports/route.early.rpt

@@ -1,6 +1,7 @@
 # Grid definitions of the top: core, SRAMs and tiles. The grid stage
-# sources this file with top_grid_edge_pairs 0, and the ECO stage with 1,
-# which adds the band-edge pairs (see "BAND-EDGE PAIRS").
+# sources this file with top_grid_edge_pairs 0, and the placement stage,
+# once the cells are placed, with 1, which adds the band-edge pairs (see
+# "BAND-EDGE PAIRS").
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 to M9. M5 straps come every 5.4 um, so
@@ -46,8 +47,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $m6_pitch -offset $m6_of
 # top_aspect G4). One more pair stands over the last rows outside each band
 # edge, where the channel's M5 straps of both nets reach. Drawn at the grid
 # stage, the pairs moved the placement to a worse draw (run top_grid H1:
-# 100 tracks of overflow at global route, against 8), so the ECO stage adds
-# them to the routed layout and routes again the nets that they meet.
+# 100 tracks of overflow at global route, against 8), so they are drawn
+# after placement and before the first route.
 if {$top_grid_edge_pairs} {
   set m6_edge_gap 0.376            ;# from the halo's row edge to the nearer strap's edge
   set edge_south [expr {$band_south - $top_sram_halo - $m6_edge_gap - 1.5 * $m6_width - $m6_spacing}]

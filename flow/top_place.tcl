@@ -454,6 +454,24 @@ repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement -verbose
 
+# BAND-EDGE PAIRS
+# Drawn here, after placement and before the first route. The placer reads
+# the routing room of every layer, and at the grid stage the pairs' M6
+# tracks in the band channels moved it to a draw that did not route (run
+# top_grid H1). The ECO stage added them to the routed layout instead and
+# then routed about 1,900 nets again (run top_grid E4).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+set top_grid_edge_pairs 1
+source flow/top_grid.tcl
+pdngen -ripup
+pdngen
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build/reports/place_pdn_$net.rpt
+}
+
 # REPORTS
 estimate_parasitics -placement
 source flow/timing_report.tcl
