@@ -118,3 +118,14 @@ reason = "APB accesses are word aligned, so the byte offset apb_paddr[1:0] is no
 module = "sram_writer"
 text = ["(sram_count < row_count) ? sram_count : row_count"]
 reason = "row_count counts row_done, which is the arrival of a token's last X beat delayed by two registers. By then no word of the token is left in the hold register or a C stage, because a held B or X quarter is written in the next cycle and the C words, which arrive at least four beats earlier, are written within five cycles of their beat. sram_count moves as soon as that is so, and is therefore never below row_count, so the comparison is never true."
+
+# EXTRA BENCH
+# The stream bench sends one chunk of model vectors with no stalls, for the
+# cases that the top-level testbench has no run for: accumulators past 2^26
+# of both signs (headroom), and row maxima that lead the next largest
+# exponent of their beat by 1 to 15 (row_maximum).
+[[extra_bench]]
+top = "stream_tb"
+files = ["tb/models/ICGx1_ASAP7_75t_L.sv", "tests/stream_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=headroom", "+test=row_maximum"]

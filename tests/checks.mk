@@ -132,6 +132,41 @@ xcheck: $(XCHECK_SOURCES) | build/.exists
 	  echo "random start $$seed: BENCH PASS"; \
 	done
 
+# STREAM BENCH AND CLOCK GATE CHECK
+# The gate check runs every run of the top-level testbench with its
+# checkers bound into the RTL, and passes when the checkers of all eight
+# tiles and of every clock gate report no error. GATE_RTL may name a
+# modified copy of the RTL.
+.PHONY: bench-stream gate-check
+
+STREAM_BENCH_SOURCES := rtl/capella_pkg.sv $(filter-out rtl/capella_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                        tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_256x256.sv tests/stream_tb.sv
+
+build/bench/stream/sim: SOURCES = $(STREAM_BENCH_SOURCES)
+build/bench/stream/sim: $(STREAM_BENCH_SOURCES) tests/checks.mk
+
+bench-stream: build/bench/stream/sim
+	$(call run_bench,$<,+test=headroom,build/bench/stream/headroom.log)
+	$(call run_bench,$<,+test=row_maximum,build/bench/stream/row_maximum.log)
+
+GATE_CHECK ?= build/gate_check
+GATE_RTL ?= rtl/capella_pkg.sv $(filter-out rtl/capella_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+GATE_RUNS := workload:1 lengths:2 stalls:3 core_reset:4 apb_reset:5 errors:6 numerics:7 stalls:11 tail:12
+GATE_PASSED := ^tile gate check .*: [1-9][0-9]* gates, [1-9][0-9]* cycles, 0 errors
+
+gate-check: | build/.exists
+	mkdir -p $(GATE_CHECK)
+	printf '%s\n' tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_256x256.sv $(GATE_RTL) \
+	  tb/capella_tb.sv tests/gate_check.sv > $(GATE_CHECK)/gate_check.f
+	for run in $(GATE_RUNS); do \
+	  test=$${run%:*}; seed=$${run#*:}; log=$(GATE_CHECK)/$${test}_$$seed.log; \
+	  $(SIM) $(SIM_THREADS) -f $(GATE_CHECK)/gate_check.f --top capella_tb --seed 1 +test=$$test +seed=$$seed \
+	    > $$log 2>&1 || { grep -m 20 ERROR $$log; tail -20 $$log; exit 1; }; \
+	  grep -q '^BENCH PASS' $$log && grep -q '^clock gate check: [1-9][0-9]* gates, .* 0 errors' $$log \
+	    && [ $$(grep -c -E '$(GATE_PASSED)' $$log) -eq 8 ] || { tail -20 $$log; exit 1; }; \
+	  echo "$$test seed $$seed: $$(grep '^clock gate check' $$log), eight tiles with no error"; \
+	done
+
 
 # PROJECT FIGURES
 # Stage balance, SLVT share, tile fanout, flat timing, utilization and clock
@@ -227,22 +262,23 @@ hold-classes:
 	sed -n '/^class/,$$p' $(HOLD_CLASSES)/hold_classes.log | grep -v '^\[' ; exit $$status
 
 # ALL
-# CI runs four groups side by side. The first holds the model, the unit and
-# latency benches, sign-off's function group with coverage and mutants, and
-# the four-state reset run. The second runs the flow of both levels through
-# detailed routing, sign-off's early check of the placed top, the floorplan
-# check, the routed slack and router checks, the scan flush of the top's
-# chains, the SLVT and fanout rules on the routed top, the top's hold cells
-# by class, the check of the committed bump sources and the routed top's
-# equivalence. The third starts when the tile is built and runs, beside the
-# top's flow, sign-off's early check of the placed tile, the scan flush of
-# its chains and the tile's equivalence; the fourth proves the synthesized
-# top against the RTL as soon as synthesis ends. A group that reaches a
-# target which another group builds waits for it (tests/run_checks.sh). The
-# stage balance, the clock figures and flat timing read the sign-off runs of
-# both levels, so they follow them in make signoff.
-CHECKS_FUNCTION := model-test bench-tile bench-prescale bench-apb latency latency-lanes4 \
-                   function-tile function-top xcheck
+# CI runs four groups side by side. The first holds the model, the unit,
+# stream and latency benches, sign-off's function group with coverage and
+# mutants, the four-state reset run and the clock gate check. The second
+# runs the flow of both levels through detailed routing, sign-off's early
+# check of the placed top, the floorplan check, the routed slack and router
+# checks, the scan flush of the top's chains, the SLVT and fanout rules on
+# the routed top, the top's hold cells by class, the check of the committed
+# bump sources and the routed top's equivalence. The third starts when the
+# tile is built and runs, beside the top's flow, sign-off's early check of
+# the placed tile, the scan flush of its chains and the tile's equivalence;
+# the fourth proves the synthesized top against the RTL as soon as synthesis
+# ends. A group that reaches a target which another group builds waits for
+# it (tests/run_checks.sh). The stage balance, the clock figures and flat
+# timing read the sign-off runs of both levels, so they follow them in make
+# signoff.
+CHECKS_FUNCTION := model-test bench-tile bench-prescale bench-apb bench-stream latency latency-lanes4 \
+                   function-tile function-top xcheck gate-check
 CHECKS_LAYOUT := tile top-synth top-route top-early top-check slack-check after:scan-tile scan-top \
                  slvt fanout-top hold-classes bumps-check after:top-equiv-synth top-equiv
 CHECKS_TILE_LAYOUT := after:tile tile-early scan-tile tile-equiv

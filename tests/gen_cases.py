@@ -295,6 +295,54 @@ def build_tail(rng):
     return [chunk]
 
 
+# Every column of a 256-token segment adds the largest term an accumulator
+# can take, 255 * 255 * 8, at one and the same bound, so row i holds
+# (i + 1) times it in quarter 0 of X and passes 2^26 from row 129 on. X
+# falls one binade a quarter and changes sign every eight elements, so each
+# lane holds sums of both signs over the top bits.
+HEADROOM_B = 0x3CFF                 # 1.9921875 * 2^-6, so that every score is 0x3FFF
+
+def build_headroom(rng):
+    c_row = [ONE] * model.DIM
+    b_row = [HEADROOM_B] * model.DIM
+    x_row = [((n // 8) & 1) << 15 | (127 - n // 16) << 7 | 0x7F for n in range(model.DIM)]
+    tokens = [(0, c_row, b_row, x_row)] * model.MAX_TOKENS
+    return [Chunk(after_reset=True).segment(segment_beats(tokens))]
+
+
+# One token a segment, so that its single result row shows every element of
+# X. In each B and X row the largest exponent lies in one quarter of a beat
+# and the next largest, 1 to 15 below it, in another quarter of the same
+# beat. The rest stay at least 16 below. C is all ones, so a B element left
+# out of the score changes it.
+ROW_MAXIMA_B = [0x7F, 0x90, 0x76, 0x85, 0x7B, 0x9A, 0x71, 0x8C]
+ROW_MAXIMA_X = [0x7E, 0x8B, 0x93, 0x70, 0x75, 0x88, 0x9F, 0x81]
+RUNNER_UP_GAPS = [1, 15, 6, 11]
+
+
+def element_at(rng, exponent):
+    return (rng.getrandbits(1) << 15) | (exponent << 7) | rng.getrandbits(7)
+
+
+def maximum_row(rng, token, largest):
+    quarter = token % 4
+    runner_quarter = (quarter + 1 + (token // 8) % 3) % 4
+    first = 32 * ((token // 4) % 2)
+    row = [element_at(rng, largest - 16 - rng.randint(0, 10)) for _ in range(model.DIM)]
+    row[first + 8 * quarter + rng.randrange(8)] = element_at(rng, largest)
+    row[first + 8 * runner_quarter + rng.randrange(8)] = element_at(rng, largest - RUNNER_UP_GAPS[token // 8])
+    return row
+
+
+def build_row_maximum(rng):
+    chunk = Chunk(after_reset=True)
+    for token in range(32):
+        b_row = maximum_row(rng, token, ROW_MAXIMA_B[token % 8])
+        x_row = maximum_row(rng, token, ROW_MAXIMA_X[token % 8])
+        chunk.segment(segment_beats([(0, [ONE] * model.DIM, b_row, x_row)]))
+    return [chunk]
+
+
 RUNS = {
     "workload": build_workload,
     "lengths": build_lengths,
@@ -304,6 +352,8 @@ RUNS = {
     "errors": build_errors,
     "numerics": build_numerics,
     "tail": build_tail,
+    "headroom": build_headroom,
+    "row_maximum": build_row_maximum,
 }
 
 
