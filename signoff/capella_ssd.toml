@@ -77,11 +77,6 @@ modes = ["shift"]
 input_ns = [0.0, 0.430]
 output_ns = [0.0, 0.380]
 
-# RTL COMPARISON
-[[retimed]]
-registers = ["u_prescale.*"]
-reason = "prescale keeps its stages in unpacked arrays (delay_valid, the g_delay data, the scaler's product, product_exponent and product_power), whose elements the rtl check did not pair with the netlist's registers of the same names: 1,136 were left unmatched and 3,145 behind them differed. The synthesized netlist is proved equal to the RTL by the project's equivalence check (make top-equiv, exit 0), and the layout netlist equal to the synthesized one register by register"
-
 # CROSSINGS
 # Between clk and apb_clk, as the plan's section on clocks and resets and
 # the interface note's APB section describe them.
