@@ -500,3 +500,7 @@ $(TOP_EQUIV)/$(TOP_EQUIV_STAGE).pass: $(TOP_EQUIV)/synth.pass $(TOP_EQUIV)/$(TOP
 	touch $@
 
 include tests/checks.mk
+
+# FUNCTIONAL ECO SOURCES
+# The patches of the next release, applied to copies of rtl/, tb/ and doc/.
+include eco/eco.mk

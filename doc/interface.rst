@@ -175,7 +175,8 @@ completes.
 STATUS, SEGMENTS, DROPPED and LAST_LENGTH are APB-side copies of core state.
 The core sends a new snapshot through a request and acknowledge handshake,
 and each snapshot is applied whole. A copy can lag the core by up to 150 ns
-(15 ``apb_clk`` cycles). Events from the core set the sticky flags when their
+(15 ``apb_clk`` cycles), except for the first snapshot after an APB reset
+(see the collisions below). Events from the core set the sticky flags when their
 snapshot arrives. STATUS bit 8 is not a copy and shows the core reset from
 the APB reset on.
 
@@ -217,6 +218,11 @@ APB reset while a segment is in flight             the segment completes; CONTRO
                                                    to 1 and the copies to their reset
                                                    values, then fill again from the
                                                    next snapshot
+First snapshot after an APB reset                  it can hold the core's state from when
+                                                   the APB reset began, since the core
+                                                   cannot finish its handshake while APB
+                                                   is in reset; the next snapshot, about
+                                                   40 ns later, is current
 Core reset while APB reads STATUS                  the read completes at once with the
                                                    last snapshot; core_in_reset reads 1
                                                    in reads that start three or more

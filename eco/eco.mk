@@ -1,0 +1,156 @@
+# ECO SOURCES
+# The released rtl/ and tb/ stay as they are. Each ECO build reads a copy
+# under build/eco/src with the ECO's patches applied.
+ECO_SRC := build/eco/src
+ECO_RTL_PATCH := eco/result_stalls/rtl.patch
+ECO_TB_PATCH := eco/result_stalls/tb.patch
+
+.PHONY: eco-rtl eco-tb
+
+# A patch must apply exactly, with no fuzz, offset, reversed hunk or missing
+# file, because a hunk that lands elsewhere in a locked file would still build.
+# The tree is patched in a work folder and moved into place only when clean.
+# $(call eco_apply,TREE,PATCH)
+define eco_apply
+	rm -rf $@ $(ECO_SRC)/$(1) $(ECO_SRC)/$(1).work
+	mkdir -p $(ECO_SRC)/$(1).work
+	cp -R $(1) $(ECO_SRC)/$(1).work/
+	patch -d $(ECO_SRC)/$(1).work -p1 -F0 --batch --forward --no-backup-if-mismatch -r - \
+	  < $(2) > $(ECO_SRC)/$(1).patch.log 2>&1 || { cat $(ECO_SRC)/$(1).patch.log; exit 1; }
+	if grep -E -i 'offset|fuzz' $(ECO_SRC)/$(1).patch.log; then exit 1; fi
+	mv $(ECO_SRC)/$(1).work/$(1) $(ECO_SRC)/$(1)
+	rmdir $(ECO_SRC)/$(1).work
+	touch $@
+endef
+
+# RTL
+eco-rtl: $(ECO_SRC)/rtl.done
+
+$(ECO_SRC)/rtl.stamp: FORCE | build/.exists
+	$(call stamp,$(sort $(shell find rtl -type f)) $(ECO_RTL_PATCH) eco/eco.mk,)
+
+$(ECO_SRC)/rtl.done: $(ECO_SRC)/rtl.stamp
+	$(call eco_apply,rtl,$(ECO_RTL_PATCH))
+
+$(ECO_SRC)/rtl/%: $(ECO_SRC)/rtl.done ;
+
+# TESTBENCH
+# The bench copy exists only once its patch does, so that nothing runs the
+# released bench against the changed RTL by mistake.
+ifneq ($(wildcard $(ECO_TB_PATCH)),)
+eco-tb: $(ECO_SRC)/tb.done
+
+$(ECO_SRC)/tb.stamp: FORCE | build/.exists
+	$(call stamp,$(sort $(shell find tb -type f)) $(ECO_TB_PATCH) eco/eco.mk,)
+
+$(ECO_SRC)/tb.done: $(ECO_SRC)/tb.stamp
+	$(call eco_apply,tb,$(ECO_TB_PATCH))
+
+$(ECO_SRC)/tb/%: $(ECO_SRC)/tb.done ;
+else
+eco-tb:
+	@echo "$(ECO_TB_PATCH) is missing, so there is no patched testbench"; exit 1
+endif
+
+# PATCHED BENCH
+# The released runs and one of RESULT_STALLS on the core reset vectors. A run
+# passes as the sign-off bench judges it: the simulator exits 0, the last
+# line is BENCH PASS and no line reports a failure. A run that hangs past
+# ECO_RUN_SECONDS fails.
+ECO_BENCH := build/eco/bench
+ECO_BENCH_RUNS := test=workload,seed=1 test=lengths,seed=2 test=stalls,seed=3 \
+                  test=core_reset,seed=4 test=apb_reset,seed=5 test=errors,seed=6 \
+                  test=numerics,seed=7 test=stalls,seed=11 test=tail,seed=12 \
+                  test=result_stalls,case=core_reset,seed=13
+ECO_RUN_SECONDS := 300
+ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/capella_ssd.json"))["files"]))')
+ECO_MODELS = $(ECO_SRC)/tb/models/ICGx1_ASAP7_75t_L.sv $(ECO_SRC)/tb/models/fakeram7_256x256.sv
+
+.PHONY: eco-bench eco-mutants eco-doc
+
+# $(call eco_bench_runs,RTL FOLDER,OUTPUT FOLDER)
+# Every run of the patched bench on the RTL in the folder, one line each in
+# runs.txt.
+define eco_bench_runs
+	rm -rf $(2)
+	mkdir -p $(2)
+	printf '%s\n' $(ECO_MODELS) $(patsubst rtl/%,$(1)/%,$(ECO_DESIGN_FILES)) $(ECO_SRC)/tb/capella_tb.sv > $(2)/bench.f
+	for run in $(ECO_BENCH_RUNS); do \
+	  log=$(2)/$$run.log; \
+	  status=0; \
+	  timeout $(ECO_RUN_SECONDS) $(SIM) $(SIM_THREADS) -f $(2)/bench.f --top capella_tb \
+	    --seed $${run##*seed=} +$${run//,/ +} > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log \
+	     && grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS'; then \
+	    echo "$$run: BENCH PASS"; \
+	  else \
+	    echo "$$run: FAIL, exit $$status, $$(grep -m 1 -E '^(ERROR|MISMATCH)' $$log || tail -1 $$log)"; \
+	  fi; \
+	done | tee $(2)/runs.txt
+endef
+
+eco-bench: $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done
+	$(call eco_bench_runs,$(ECO_SRC)/rtl,$(ECO_BENCH))
+	! grep -v ': BENCH PASS$$' $(ECO_BENCH)/runs.txt > /dev/null
+
+# MUTANTS OF THE NEW LOGIC
+# Each mutant that mutants.txt lists changes the patched RTL by the patch of
+# its name in mutants/, and is caught when a run of the patched bench fails or
+# hangs. The released RTL must be caught too. A survivor fails the target
+# unless it is listed as a miss, and a listed miss that is caught fails it
+# until the listing goes. Only one simulation runs at a time, because each
+# takes the simulator's four threads.
+ECO_MUTANTS := build/eco/mutants
+ECO_MUTANT_LIST := eco/result_stalls/mutants.txt
+ECO_MUTANT_NAMES := $(shell awk 'NF && $$1 !~ /^\#/ && $$1 != "miss" {print $$1}' $(ECO_MUTANT_LIST))
+ECO_MUTANT_MISSES := $(shell awk '$$1 == "miss" {print $$2}' $(ECO_MUTANT_LIST))
+ECO_VERDICTS := $(ECO_MUTANTS)/released.verdict $(ECO_MUTANT_NAMES:%=$(ECO_MUTANTS)/%.verdict)
+
+# $(call eco_verdict,NAME)
+define eco_verdict
+	caught=$$(grep -c -v ': BENCH PASS$$' $(ECO_MUTANTS)/$(1)/bench/runs.txt || true); \
+	if [ $$caught -gt 0 ]; then \
+	  echo "$(1): caught by $$caught of $(words $(ECO_BENCH_RUNS)) runs"; \
+	else \
+	  echo "$(1): survived"; \
+	fi > $@
+endef
+
+$(ECO_MUTANTS)/released.verdict: $(sort $(shell find rtl -type f)) $(ECO_SRC)/tb.done eco/eco.mk
+	$(call eco_bench_runs,rtl,$(ECO_MUTANTS)/released/bench)
+	$(call eco_verdict,released)
+
+$(ECO_MUTANTS)/%.verdict: eco/result_stalls/mutants/%.patch $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done eco/eco.mk
+	rm -rf $(ECO_MUTANTS)/$*
+	mkdir -p $(ECO_MUTANTS)/$*
+	cp -R $(ECO_SRC)/rtl $(ECO_MUTANTS)/$*/
+	patch -d $(ECO_MUTANTS)/$* -p1 -F0 --batch --forward --no-backup-if-mismatch -r - \
+	  < $< > $(ECO_MUTANTS)/$*/patch.log 2>&1 || { cat $(ECO_MUTANTS)/$*/patch.log; exit 1; }
+	if grep -E -i 'offset|fuzz' $(ECO_MUTANTS)/$*/patch.log; then exit 1; fi
+	$(call eco_bench_runs,$(ECO_MUTANTS)/$*/rtl,$(ECO_MUTANTS)/$*/bench)
+	$(call eco_verdict,$*)
+
+.NOTPARALLEL: eco-mutants
+
+eco-mutants: eco-bench $(ECO_VERDICTS)
+	cat $(ECO_VERDICTS) > $(ECO_MUTANTS)/verdicts.txt
+	status=0; \
+	while read -r line; do \
+	  name=$${line%%:*}; \
+	  listed=$$(echo " $(ECO_MUTANT_MISSES) " | grep -c " $$name " || true); \
+	  case "$$line" in \
+	    *survived) if [ $$listed -eq 0 ]; then echo "$$line"; status=1; else echo "$$line, listed miss"; fi ;; \
+	    *) if [ $$listed -eq 0 ]; then echo "$$line"; else echo "$$line, but listed as a miss"; status=1; fi ;; \
+	  esac; \
+	done < $(ECO_MUTANTS)/verdicts.txt; \
+	exit $$status
+
+# DOCUMENTS OF THE ECO
+# The specification and the interface note of the release that the ECO makes.
+eco-doc: $(ECO_SRC)/doc.done
+
+$(ECO_SRC)/doc.stamp: FORCE | build/.exists
+	$(call stamp,$(sort $(shell find doc -type f)) eco/result_stalls/doc.patch eco/eco.mk,)
+
+$(ECO_SRC)/doc.done: $(ECO_SRC)/doc.stamp
+	$(call eco_apply,doc,eco/result_stalls/doc.patch)
