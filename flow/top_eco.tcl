@@ -335,12 +335,15 @@ foreach net [$block getNets] {
   }
 }
 set stage [open $build/reports/route_stage.rpt]
-regexp -line {^hold cells\s+(\d+)} [read $stage] -> hold_cells
+set text [read $stage]
 close $stage
+regexp -line {^hold cells\s+(\d+)} $text -> hold_cells
+regexp -line {^hold cells removed\s+(\d+)} $text -> hold_removed
 set report [open $build/reports/route.rpt w]
 puts $report "router violations  $violations"
 puts $report "unrouted nets      $unrouted"
 puts $report "hold cells         $hold_cells"
+puts $report "hold cells removed $hold_removed"
 puts $report "nets routed again  [llength [lsort -unique $rerouted]]"
 foreach corner {ss ff} {
   puts $report [format "%-4s mean clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]

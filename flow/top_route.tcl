@@ -95,6 +95,7 @@ if {$step eq "detailed"} {
   }
   corner_report $build/reports/route_first.corners.rpt
   global_route -start_incremental
+  set given_back [give_back_hold_cells 25 [expr {$::env(TOP_HOLD_MARGIN) + 5}]]
   repair_design
   repair_timing -setup -setup_margin 0
   set hold_cells [repair_hold $::env(TOP_HOLD_MARGIN)]
@@ -123,6 +124,7 @@ if {$step eq "detailed"} {
   set report [open $build/reports/route_stage.rpt w]
   puts $report "router violations  $violations"
   puts $report "hold cells         $hold_cells"
+  puts $report "hold cells removed $given_back"
   close $report
   write_db $build/route.odb
   write_def $build/route.def
