@@ -56,12 +56,14 @@ def main():
         failed |= verdict != "PASS"
         markers = folder / "drc" / "violations.txt"
         stock = sum(1 for _ in markers.open()) if markers.exists() else 0
+        # Over the SRAMs or the keep-out few cells lie inside a window, and
+        # two windows can then be placed on one square: only the squares
+        # found are counted as covered.
         indices = {window_index(path, columns, lines, options.width, options.height) for path in files}
-        if len(indices) != len(files):
-            raise SystemExit(f"{folder}: {len(files)} windows fall on {len(indices)} squares")
         for index in indices:
             covered.setdefault(index, []).append(folder.name)
-        print(f"{folder.name}: {verdict} {text}; {len(files)} windows; {stock} markers of the stock rules")
+        print(f"{folder.name}: {verdict} {text}; {len(files)} windows placed on {len(indices)} squares;"
+              f" {stock} markers of the stock rules")
 
     total = columns * lines
     print(f"covered {len(covered)} of {total} windows ({columns} x {lines}) in {len(options.runs)} runs")
