@@ -252,26 +252,27 @@ Sign-off figures
 ==============================  ==================  ==========================  ===========
 figure                          ``ssd_tile``        ``capella_ssd``             limit
 ==============================  ==================  ==========================  ===========
-setup at SS, ``func``           +46.3 ps            +5.6 ps                     0
-hold at FF, ``func``            +8.0 ps             +4.4 ps                     0
+setup at SS, ``func``           +46.3 ps            +22.6 ps                    0
+hold at FF, ``func``            +8.0 ps             +4.1 ps                     0
 setup and hold, ``shift``       met                 met                         0
-flat timing, hold at FF                             +4.3 ps                     0
-flat timing, setup at SS                            met, under 0.1 ps in hand   0
-workload power at TT            10.6 mW             183.8 mW
-static drop                     0.30% (2.07 mV)     VDD 1.54%, VSS 1.45%        1%, 2%
+flat timing, hold at FF                             +4.2 ps                     0
+flat timing, setup at SS                            +23.7 ps                    0
+workload power at TT            10.6 mW             184.2 mW
+static drop                     0.30% (2.07 mV)     VDD 1.61%, VSS 1.42%        1%, 2%
 ==============================  ==================  ==========================  ===========
 
-The tile's figures come from its whole sign-off run on the frozen RTL (run
-``tile_signoff``, power as recorded in ``runs/signoff.csv``), and the top's
-from its whole run 4 (layout of run ``top_grid`` E4), which gave SIGNOFF
-PASS, as did the release run on the same layout rebuilt from a clean
-checkout (run record "Release runs"). The top's power counts each tile at the tile's own figure and
+The tile's figures come from its whole sign-off run on the frozen RTL
+(run ``tile_signoff``, power as recorded in ``runs/signoff.csv``), and the
+top's from its whole run in release 1.0.1's ``make signoff`` (layout of run
+``top_margin`` D), which gave SIGNOFF OPEN on the rtl check's ``tool:`` row
+alone, with every other check passed (run record "Top sign-off", run 6).
+The top's power counts each tile at the tile's own figure and
 each SRAM at its Liberty power plus an assumed 3 mW, about 6 mW a macro,
 which errs high. The workload is the testbench's sustained run at the core
-period. The drops of the two levels add, and together they come to 1.84%
-on VDD and 1.75% on VSS, within the 3% rail budget. The top's worst points
-lie in the top rows of the south band channel (VDD, (120.7, 110.4) um) and
-in the root column between the B SRAMs (VSS, (229.8, 119.9) um). The top's
+period. The drops of the two levels add, and together they come to 1.91%
+on VDD and 1.72% on VSS, within the 3% rail budget. The top's worst points
+lie in the top rows of the south band channel (VDD, (120.4, 110.4) um) and
+in the root column between the B SRAMs (VSS, (229.7, 124.7) um). The top's
 drop is fed at the source points of the
 assumed bump map. Flat timing joins the top's and each tile's parasitics at
 every tile pin (``make flat-timing``).
@@ -282,9 +283,12 @@ What was not checked
 * Coupling noise. The top's flow turns the router's repair against coupling
   noise off, since it took thousands of buffers over the tiles and no limit
   asks for it, and no noise analysis was run at either level.
-* DRC covers only the windows that the sign-off command drew: 36 of the
-  tile's 81 and 310 of the top's 1,550 at the last whole runs. The other
-  windows were not checked.
+* DRC covers only the windows that the sign-off command drew. Sixteen
+  draws of the tile checked 80 of its 81 windows, all but the one in its
+  south-west corner. The top's whole run drew 310 of its 1,550, which lie
+  on at least 288 squares; the draw favours windows that hold more wires
+  (run record "DRC coverage" has the map). The other windows were not
+  checked.
 * The SRAMs are empty cells in the GDS. DRC and LVS of the top take them as
   black boxes, so rules between the SRAM layout and the top's wires are
   checked only once the cluster merges the real layout.

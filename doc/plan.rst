@@ -414,37 +414,45 @@ goals on ``die_area_um2`` in the locked limits (7,051.0 and 150,510 um2 at
 most).
 
 Hold cells
-   The floorplan counts 2,000 hold cells at the top. The routed top (run
-   ``top_aspect`` G4) holds 3,752, from 6,803 in run ``top_route`` F, and
-   the figure of 2,000 stands restated here as a count that the layout
-   exceeds; the area goal does not move, since the outline already carries
-   the cells at 63.3% placed utilization. ``make hold-classes`` counts them
-   by the class of the worst hold path through each at FF:
+   The floorplan counts 2,000 hold cells at the top. The routed top of
+   release 1.0.1 (run ``top_margin`` D) holds 4,100 (release 1.0, run
+   ``top_grid`` E4: 3,752; run ``top_route`` F: 6,803), and the figure of
+   2,000 stands restated here as a count that the layout exceeds; the area
+   goal does not move, since the outline carries the cells at 64.2% routed
+   utilization. ``make hold-classes`` counts them by the class of the worst
+   hold path through each at FF, with those not needed on the routed wires
+   (spare):
 
-   ====================  =====  ========================================
-   class                 cells  cause
-   ====================  =====  ========================================
-   register to register  1,969  the 5% derate on about 240 ps of clock at
-                                FF between leaves; 661 are not needed on
-                                the routed wires
-   operand input         1,095  the minimum input delay of 0 counts from
-                                the registers' mean arrival, while the
-                                ingress registers capture 32 ps later under
-                                the derate with no shared path to credit,
-                                and port buffer and wire give 18.5 ps
-   scan shift            395    shift paths between leaves
-   out of the SRAMs      151    none on the routed wires; all have slack
-   leaf and drain        88     result ports, as for the operand input
-   out of the tiles      53     none on the routed wires
-   other ports           1
-   ====================  =====  ========================================
+   ====================  =====  =====  ===================================
+   class                 cells  spare  cause
+   ====================  =====  =====  ===================================
+   register to register  2,166  872    the 5% derate on about 240 ps of
+                                       clock at FF between leaves
+   operand input         1,079  24     the minimum input delay of 0 counts
+                                       from the registers' mean arrival,
+                                       while the beat registers behind
+                                       their clock gate capture 32 ps later
+                                       under the derate, with no shared
+                                       path to credit
+   scan shift            454    92     shift paths between leaves
+   out of the SRAMs      250    250    none on the routed wires
+   leaf and drain        105    22     result ports, as for the operand
+                                       input
+   out of the tiles      45     45     none on the routed wires
+   other ports           1      0
+   ====================  =====  =====  ===================================
 
-   In run F, 4,477 of the 6,803 cells were not needed on the routed wires,
-   because hold repair padded every end near its margin: at global route of
-   run ``top_aspect`` G1 it added 3,380 cells for 224 failing ends. It now
-   pads only the ends that miss. The operand class would fall with the ingress registers on an
-   early branch of the tree, which would move the same margin onto the
-   paths out of them; that was not tried.
+   Hold repair pads only the ends that miss its margin, on the estimates of
+   the tree stage and of global route, where these cells were needed. In
+   run F, which padded every end near its margin, 4,477 of 6,803 were not
+   needed. The 38 ungated ingress registers now take their clock 30 ps
+   early, and hold cells on setup paths that the extracted wires show to be
+   spare are given back after the first detailed route (18 in release
+   1.0.1), but the operand class hardly moved, since most of it serves the
+   512 beat registers behind their gate. Moving that gate moves its enable
+   check by the gate's own insertion as well, and was not carried further.
+   The rise from 3,752 lies in the register, scan and SRAM classes, and no
+   run separated its cause.
 
 Top floorplan
 -------------

@@ -60,3 +60,13 @@ top_signoff,2026-12-22,capella_ssd,release,5.6,0.0,4.4,,0,14892,99525,release ru
 ci_groups,2026-12-22,capella_ssd,test,,,,,,,,clean-build make test with four groups: 25 of 25 passed in 84 min at the lowest priority beside two whole runs; both levels byte for byte equal to run 5's build
 tile_signoff,2026-12-22,ssd_tile,release,46.3,0.0,8.0,,0,,,second release run on run 5's clean rebuild of the tile: SIGNOFF PASS with 28 checks; record 15 of 15 equal
 top_signoff,2026-12-22,capella_ssd,signoff,,,,,,,,run 5 again: make signoff-top on the same clean build; 24 checks passed and none failed when stopped at the end of the session; power ir routing levels goals record not reported
+top_margin,2026-12-23,capella_ssd,groute,-91.6,-572.4,-7.4,37,,,,run A: band-edge pairs drawn at placement; ingress registers 30 ps early; 2670 + 254 hold cells
+top_margin,2026-12-23,capella_ssd,route,3.7,0.0,5.1,,0,,,run A: first detailed route at 0 markers; ECO stage 2 + 49 nets routed again in 3.3 min; CI 25 of 25 in 1622 s
+top_margin,2026-12-23,capella_ssd,signoff,-2.1,,4.1,,,,,run A: sign-off timing only; op_tvalid to u_ingress.over behind five spare hold buffers
+top_margin,2026-12-23,capella_ssd,route,1.6,0.0,5.1,,0,,,run B: 18 hold cells given back in the ECO stage; a rerouted neighbour net took a writer path from 81.6 to 1.6 ps; rejected
+top_margin,2026-12-23,capella_ssd,groute,-55.7,-388.5,-3.0,37,,,,run C: hold cells given back at global route; none kept 10 ps there
+top_margin,2026-12-23,capella_ssd,route,20.5,0.0,5.1,,0,,,run D: 18 hold cells given back after the first detailed route; 4100 hold cells by class
+top_margin,2026-12-23,capella_ssd,signoff,22.6,,4.1,,,,,run D: sign-off timing only: slack and electrical pass
+top_margin,2026-12-23,capella_ssd,route,20.5,0.0,5.1,,0,,,run E: as D with each run judged after the last removal; final DEF byte for byte that of D
+top_margin,2026-12-23,ssd_tile,signoff,46.3,0.0,8.0,,0,4865,27284,run 6: make signoff at 45d664c from a clean checkout; SIGNOFF PASS with 26 checks; figures equal to release 1.0's record
+top_margin,2026-12-23,capella_ssd,signoff,22.6,0.0,4.1,,0,14967,100578,run 6: make signoff at 45d664c; SIGNOFF OPEN on the rtl check's tool: row alone; 27 checks passed; drop 1.61% VDD and 1.42% VSS; 184.19 mW; flat setup +23.7 ps and hold +4.2 ps; 15 of 15 targets in 7002 s

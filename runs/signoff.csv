@@ -1,18 +1,18 @@
 name,figure,value
 capella_ssd,bench_segment_cycles,33895
-capella_ssd,cell_area_um2,14891.6
+capella_ssd,cell_area_um2,14966.6
 capella_ssd,core_area_um2,150474
 capella_ssd,die_area_um2,150474
 capella_ssd,excepted_endpoints,344
 capella_ssd,exceptions,14
-capella_ssd,hold_slack_ns,0.004406
+capella_ssd,hold_slack_ns,0.004131
 capella_ssd,max_delays_ns,11.452
 capella_ssd,period_ns,0.952
-capella_ssd,power_mw,183.849
-capella_ssd,setup_slack_ns,0.005572
+capella_ssd,power_mw,184.19
+capella_ssd,setup_slack_ns,0.022553
 capella_ssd,synth_cells,67398
 capella_ssd,timed_endpoints,108202
-capella_ssd,wire_length_um,2.28135e+06
+capella_ssd,wire_length_um,2.31658e+06
 ssd_tile,bench_segment_cycles,33895
 ssd_tile,cell_area_um2,4865.43
 ssd_tile,core_area_um2,6604.81

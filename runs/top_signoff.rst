@@ -325,3 +325,60 @@ lowest priority beside these runs, gave the same files byte for byte at
 every stage of both levels (the top's synthesized netlist, placement, tree,
 route and final database, DEF and netlist; the tile's final database, DEF
 and GDS).
+
+Run 6: release 1.0.1
+--------------------
+
+``make signoff`` ran as one command at commit 45d664c from a clean
+checkout with ``build/`` empty, from 04:31 to 06:27, beside two-core drc
+runs of the tile (run record "DRC coverage") and short simulations, and
+in its last ten minutes the two release runs. The tally:
+
+::
+
+   === latency (19 s)          --- latency passed
+   === latency-lanes4 (17 s)   --- latency-lanes4 passed
+   === xcheck (2 s)            --- xcheck passed
+   === signoff-tile (614 s)    SIGNOFF PASS ssd_tile: 26 passed
+   === balance-tile (19 s)     --- balance-tile passed
+   === scan-tile (2 s)         --- scan-tile passed
+   === top-gds (1442 s)        --- top-gds passed
+   === signoff-top (5211 s)    SIGNOFF OPEN capella_ssd: 27 passed; open: rtl
+   === figures (55 s)          --- figures passed
+   === flat-timing (54 s)      --- flat-timing passed
+   === scan-top (8 s)          --- scan-top passed
+   === slvt (14 s)             --- slvt passed
+   === fanout-top (27 s)       --- fanout-top passed
+   === hold-classes (8 s)      --- hold-classes passed
+   === handoff (118 s)         --- handoff passed
+   15 passed, 0 failed
+   MAKE SIGNOFF rc=0 seconds=7002
+
+The top's layout is that of run ``top_margin`` D (the final DEF's MD5 is
+the same), and its flow took 23 minutes from synthesis to the checked GDS
+beside the tile's whole run: placement 1, tree 1.3, global route 1.4,
+detailed route with the route stage's repairs 14.5, ECO stage 2.9, GDS
+merge and check 2.2. The tile's whole run wrote the figures of release
+1.0's record again, and the top's renewed its own:
+
+::
+
+   OPEN  rtl          5 of 6 items passed, 1087 s
+   PASS  drc          3 of 3 items passed, 1902 s
+   PASS  electrical   13 of 13 items passed, 1975 s
+   PASS  slack        42 of 42 items passed, 1980 s
+   PASS  power        4 of 4 items passed, 3609 s
+   PASS  ir           2 of 2 items passed, 4838 s
+   PASS  routing      5 of 5 items passed, 5190 s
+   figures: ... cell_area_um2=14967 wire_length_um=2.3166e+06 power_mw=184.19
+            period_ns=0.952 setup_slack_ns=0.022553 hold_slack_ns=0.004131 ...
+   SIGNOFF OPEN capella_ssd (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The rtl item is the ``tool:`` row of ``signoff/pending`` (run record "RTL
+check of the top"). The static drop is 1.61% on VDD at ``load_slew77508``
+(120.42, 110.43) and 1.42% on VSS at ``_089806_`` (229.716, 124.74). The
+lock check was not applicable in the clean checkout, which has no locked
+copies beside it; the release runs, made from the working checkout on the
+same build, ran it. Flat timing met at SS and FF in both modes (functional
+setup +23.7 ps at SS, hold +4.2 ps at FF; shift setup +367.8 ps, hold +4.2
+ps), and the scan flush passed through all 20 chains of the routed top.

@@ -11,7 +11,7 @@ edge, and APB on the west edge.
 
 ![Routed top: eight tiles at the die's ends, the SRAM band across the middle, the keep-out on the north edge](doc/images/capella_ssd_route.png)
 
-The routed top (run `top_grid`, E4), 490.590 x 306.720 um at 1.6:1: the
+The routed top (run `top_margin` D, release 1.0.1), 490.590 x 306.720 um at 1.6:1: the
 eight tiles stand in pairs at the die's ends, the twelve SRAMs form the band
 across the middle with their pin channels, the prescale and stream logic
 fill the southern central gap above the result ports, and the keep-out sits
@@ -26,73 +26,88 @@ Records of the runs that decided something are in [runs/](runs), with the
 run table `runs/runs.csv` and the sign-off command's own record of its main
 figures, `runs/signoff.csv`.
 
-## Release 1.0
+## Release 1.0.1
 
-This commit is release 1.0 of Capella-SSD, made from the layout of run
-`top_grid` E4 (run `top_aspect` G4's placement and routes with one more
-supply pair at each band edge, added by the ECO stage), as `make` rebuilds
-it from a clean checkout. Both levels give **SIGNOFF PASS**:
+This is release 1.0.1 of Capella-SSD, made at commit 45d664c (the commits
+after it add records, documents and the drc coverage script) from the layout
+of run `top_margin` D as `make signoff` rebuilds it from a clean checkout
+(run 6 in the run record "Top sign-off"). The RTL, the testbenches, the
+tile's flow and its inputs are those of release 1.0, and the tile's figures
+equal 1.0's record. The top's placement is that of 1.0, and its routed
+layout changed:
 
-* `ssd_tile`: whole run with `--record` (28 checks) and release run
-  (28 checks); whole run again on the clean rebuild of run 5 (27 checks,
-  same figures) and a second release run on that rebuild (28 checks,
-  every figure equal to the record)
-* `capella_ssd`: whole run 4 with `--record` (29 checks), and on the clean
-  rebuild of run 5 the release run (`--release`, 30 checks, every figure
-  equal to run 4's record). A whole run with `--record` on that rebuild
-  had passed 24 checks, with none failed, when this commit was made; its
-  power, ir, routing and record checks had not reported.
+* The band-edge supply pairs are drawn at placement, before the first route,
+  instead of by the ECO stage over the routed layout. The first detailed
+  route closes with no marker, and the ECO stage routes 55 nets again (1.0:
+  1,924 for the pairs and those of three electrical passes). It takes 3
+  minutes of the top's 23 from synthesis to GDS (1.0: 15 of 30.5).
+* The 38 ungated ingress registers take their clock on a branch of their
+  own, 30 ps ahead of the registers' mean at SS.
+* After the first detailed route, hold cells on setup paths under 25 ps are
+  given back where every hold path through them keeps 10 ps on the
+  extracted wires: 18 cells, five of them on `op_tvalid` into
+  `u_ingress.over`. The top's setup at SS rose from +5.6 to +22.6 ps and
+  flat timing's from under 0.1 to +23.7 ps (run record "Top margins and
+  the ECO stage's time").
+* The ECO stage stops when extraction is refused, instead of skipping its
+  electrical passes.
 
-It contains the frozen RTL and its testbenches, the constraints by mode,
-the flow of both levels from synthesis to GDS with its ECO stages, the
-sign-off configuration, the plan, interface and integration notes, the run
-records, and `make handoff`, which builds the hand-off set (GDS, LEF,
-routed netlists, Liberty at SS and FF, sign-off SPEF and stand-alone SDCs
-of both levels, with a manifest and SHA256 sums). The figures below come
-from run 5, `make signoff` from a clean checkout at commit 50d031e, whose
-flow and constraints this commit keeps unchanged; only the order in which
-CI runs its checks changed (run record "Top sign-off"). Open at
-release:
+The sign-off configuration and tests changed as follows:
 
-* `make signoff` as one command gave 14 of 15 targets passing: the top's
-  whole run was killed by the kernel for want of memory when other runs
-  were started beside it, and its run again on the same build (`make
-  signoff-top`) gave no verdict before this commit (see above), so the
-  top's sign-off on the clean rebuild rests on its release run;
-* the top's hold cells: 3,752 against the 2,000 counted in the floorplan,
-  restated in the plan;
-* CI takes about 80 minutes against its aim of 30 (see "Running").
+* The top's `[[retimed]]` entry for prescale is gone, since synthesis moved
+  none of those registers. The rtl check reads prescale's `delay_valid` as
+  one flat vector and pairs its elements in reverse order (run record "RTL
+  check of the top"). `signoff/pending` lists this as a `tool:` row, and
+  `make top-equiv` stands in for the check. **The top's verdict is OPEN on
+  that row alone.**
+* A stream bench (`tests/stream_tb.sv`) with the runs `headroom`
+  (accumulators past 2^26 of both signs) and `row_maximum` (row maxima 1 to
+  15 binades ahead of the next in their beat) is run by both configurations
+  as an extra bench. It catches the tile's mutant survivor 17 and the top's
+  survivor 16, which release 1.0 left standing.
+* `make gate-check` holds every clock gate to its enable and rebuilds the
+  tile gates' enables from the schedule, which catches the clock-gate
+  survivors that no port can show (run record "Mutant runs").
+* The interface note states that the first snapshot after an APB reset can
+  date from the reset's start.
+
+Results of `make signoff` at commit 45d664c (run 6), from a clean checkout,
+beside two-core drc runs of the tile and short simulations only: 15 of 15
+targets passed in 7,002 s (1 h 57 min).
+
+* `ssd_tile`: **SIGNOFF PASS**, 26 checks, every figure equal to release
+  1.0's record.
+* `capella_ssd`: **SIGNOFF OPEN**, 27 checks passed, open on the `tool:`
+  row of the rtl check alone. Setup +22.6 ps at SS and hold +4.1 ps at FF
+  in both modes, static drop 1.61% on VDD and 1.42% on VSS at 184.19 mW.
+* Release runs (`--release`, run record "Release runs"): RELEASE_SUMMARY
+
+The directory `eco/` holds the patches of the next release's result-stall
+register, with `make eco-bench`, `make eco-mutants` and `make eco-doc`.
+They are not part of this release's layout.
 
 ## Status
 
-The figures below come from the layout of run `top_grid` E4 as rebuilt in
-run 5 and from the whole and release sign-off runs of both levels;
+The figures below come from run 6 and from the release runs on its build;
 `runs/signoff.csv` holds both levels' records.
 
 * **RTL freeze** is declared in the plan (section "RTL freeze"). The
   outline at freeze, from `make outline`: tile 83.970 x 83.970 um (7,051.0
   um2) at 67.6%; top 490.590 x 306.720 um (150,473.8 um2, aspect 1.599) at
   62.0%. Both meet the die-area goals of the locked limits.
-* `ssd_tile` gives **SIGNOFF PASS** in a whole run with `--record` and in
-  release runs (run record "Release runs").
-* `capella_ssd` gives **SIGNOFF PASS** in whole run 4 and in the release
-  run on run 5's rebuild (run records "Top sign-off" and "Release runs"):
-  setup +5.6 ps at SS, hold +4.4 ps at FF, both modes, static drop 1.54% on
-  VDD and 1.45% on VSS against 2% at 183.85 mW, die-area goal met. The drop
-  of run 3 (2.70% and 2.97%, in the port-strip rows under the band's south
-  edge) was mended by one more M6 pair over the last rows outside each band
-  edge (run record "Top grid at the band edges").
-* `signoff/pending` is empty. Flat timing across the hierarchy met at SS
-  and FF in both modes; its tightest end is an operand input (`op_tvalid`
-  into `u_ingress.hold_count[3]`) with under 0.1 ps in hand at SS, since the
-  flat netlist's port reference counts the tiles' registers too (431.4 ps
-  at SS; on G4 it lay 20.3 ps later than the top's alone).
+* `ssd_tile` gives **SIGNOFF PASS** in its whole run and its release run.
+* `capella_ssd` gives **SIGNOFF OPEN** on the rtl check's `tool:` row alone,
+  with every other check passed (run record "Top sign-off", run 6).
+* Flat timing across the hierarchy met at SS and FF in both modes, with
+  +23.7 ps of setup at SS and +4.2 ps of hold at FF in functional mode.
 * Known weaknesses: the SRAMs are empty cells in the top GDS, since the kit
-  has no layout for them; the top's 3,752 hold cells exceed the 2,000
-  counted in its floorplan (restated by class in the plan); the drc checks
-  ran on the windows that the sign-off command draws, 36 of the tile's 81
-  and 310 of the top's 1,550; no coupling-noise analysis was run; the flat
-  run's margin on the operand input above is under 0.1 ps; CI's time.
+  has no layout for them; the top's 4,100 hold cells exceed the 2,000
+  counted in its floorplan (restated by class in the plan), and 1,305 of
+  them are not needed on the routed wires; the drc checks ran on the
+  windows drawn, which covered 80 of the tile's 81 windows in 16 draws
+  and 288 of the top's 1,550 in one (run record "DRC coverage"); no
+  coupling-noise analysis was run; the first snapshot after an APB reset
+  can be stale (interface note, collisions).
 
 Where the sign-off command does not measure a target, a project script does,
 and the table names it.
@@ -106,14 +121,14 @@ and the table names it.
 | latency from the tile input register | at most 12 cycles, equal in all tiles | 11 in all eight tiles, both LANES | `make latency`, `make latency-lanes4` |
 | latency from the SRAM read | at most 16 cycles, equal in all tiles | 15 in all eight tiles, both LANES | same |
 | core clock, tile | 952 ps at SS, hold at FF, 5% OCV | setup +46.3 ps, hold +8.0 ps | release run of the tile (run record "Release runs") |
-| core clock, top | 952 ps at SS, hold at FF | setup +5.6 ps at SS, hold +4.4 ps at FF, both modes met (tiles by their views) | whole sign-off run 4 of the top, and the top's release run on run 5's rebuild (run records "Top sign-off", "Release runs") |
-| flat timing, top with eight tiles | met at SS and FF, both modes | SS func setup met with under 0.1 ps in hand, hold +16.6 ps; FF func hold +4.3 ps; SS and FF shift met (setup +321.2 ps, hold +4.3 ps) | `make flat-timing` in run 5 (`make signoff`, rebuild of `top_grid` E4) |
-| clock, top | insertion and skew | clk at SS: top registers and SRAM pins mean 395.8 ps, spread 152.9 ps (the SRAM pins early on purpose); tile registers mean 410.6 ps, spread 57.8 ps; at FF 252.7 and 255.0 ps | `make flat-timing` in run 5 (`make signoff`, rebuild of `top_grid` E4) |
+| core clock, top | 952 ps at SS, hold at FF | setup +22.6 ps at SS, hold +4.1 ps at FF, both modes met (tiles by their views); 1.0: +5.6 and +4.4 ps | whole sign-off run of run 6 (run record "Top sign-off") |
+| flat timing, top with eight tiles | met at SS and FF, both modes | SS func setup +23.7 ps, hold +14.1 ps; FF func hold +4.2 ps; SS and FF shift met (setup +367.8 ps, hold +4.2 ps); 1.0: under 0.1 ps of setup at SS | `make flat-timing` in run 6 |
+| clock, top | insertion and skew | clk at SS: top registers and SRAM pins mean 393.3 ps, spread 155.0 ps (the SRAM pins early on purpose); tile registers mean 408.4 ps, spread 58.4 ps; at FF 250.9 and 253.3 ps | `make flat-timing` in run 6 |
 | static IR drop, tile | at most 1% | 0.30% at 10.6 mW | release run of the tile |
-| static IR drop, top | at most 2%, fed at the bumps | 1.54% on VDD, 1.45% on VSS at 183.85 mW (run 3 on G4: 2.70% and 2.97%) | whole sign-off run 4 of the top, release run on run 5's rebuild |
+| static IR drop, top | at most 2%, fed at the bumps | 1.61% on VDD, 1.42% on VSS at 184.19 mW | whole sign-off run of run 6 |
 | SLVT share | at most 25% at each level | 0% at both levels | `make slvt` on the routed layouts |
 | outline, tile | 68% utilization at freeze, die area at most 7,051.0 um2 | 83.970 um square, 7,050.96 um2, 67.6% | `make outline`; 74.1% routed, `make figures` |
-| outline, top | landscape near 1.6:1, 62% at freeze, die area at most 150,510 um2 | 490.590 x 306.720 um, aspect 1.599, 150,473.8 um2, 62.0% | `make outline`, `make top-check`; 64.1% routed, `make figures` |
+| outline, top | landscape near 1.6:1, 62% at freeze, die area at most 150,510 um2 | 490.590 x 306.720 um, aspect 1.599, 150,473.8 um2, 62.0% | `make outline`, `make top-check`; 64.2% routed, `make figures` |
 | clock, tile | insertion and skew | 165.1 ps mean at SS, 97.5 ps at FF; skew 20.1 and 15.1 ps | `make figures` |
 | register fanout to tiles | at most two tiles | two (u_leaf3.tile_rst_n into u_tile6 and u_tile7, the worst) | `make fanout-top` on the routed top |
 | datapath stage balance, routed tile | within 25% of the period (238 ps) | 194.2 ps | `make balance-tile` |
@@ -121,9 +136,9 @@ and the table names it.
 | scan | every chain shifts | 20 of 20 chains flush through the routed top (82,110 flops), 2 of 2 through the tile | `make scan-top`, `make scan-tile` |
 | equivalence | routed netlists equal to the RTL | both levels proved (top: synthesized against the RTL, routed against the synthesized with registers paired) | `make tile-equiv`, `make top-equiv` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 80% at the tile; 2 of 2 items at the top | sign-off mutants, release runs of both levels |
-| size | about 325,000 placed cells | 8 x 27,284 routed tile cells + 99,525 routed top cells = 317,797 | runs `tile_signoff`, `top_grid` (E4) |
-| hold cells | in the cell budget (review item 10) | tile 2,115; top 3,752 against 2,000 counted in the floorplan, restated in the plan by path class | `make hold-classes` in run 5 (rebuild of `top_grid` E4) |
+| mutants | 85% of 30, 70% of 20 in control | with the stream bench 28 of 30 and 16 of 20 at the tile, 28 of 30 and 19 of 20 at the top; by the top-level testbench alone, which binds at a release, 90% and 80% at the tile, 90% and 95% at the top | sign-off mutants, whole and release runs of run 6 (run record "Mutant runs") |
+| size | about 325,000 placed cells | 8 x 28,340 routed tile cells + 100,578 routed top cells = 327,298, fill left out, taps and ties counted | `make figures` in run 6 |
+| hold cells | in the cell budget (review item 10) | tile 2,115; top 4,100 against 2,000 counted in the floorplan (1.0: 3,752), restated in the plan by path class | `make hold-classes` in run 6 |
 
 ## Running
 
@@ -133,9 +148,10 @@ The test command, which CI runs through `.ci/run`:
 
 It runs four groups of make targets side by side and prints a closing line
 `N passed, N failed`. The function group: the model tests, the unit
-testbenches, the latency testbench at LANES = 8 and 4, the sign-off function
-checks of both levels (lock, design, bench and coverage, and the mutants at
-the top) and the four-state reset run. The layout group: the flow of both
+testbenches, the stream bench, the latency testbench at LANES = 8 and 4,
+the sign-off function checks of both levels (lock, design, bench and
+coverage, and the mutants at the top), the four-state reset run and the
+clock gate check. The layout group: the flow of both
 levels at full size through detailed routing and the routing ECO, the early
 sign-off run of the placed top, the floorplan check, the routed slack and
 router check against `signoff/pending`, the scan flush of every chain in the
@@ -148,25 +164,20 @@ top is synthesized, a fourth proves the synthesized top against the RTL. A
 group waits for a target that another group builds (`after:` in
 `tests/run_checks.sh`).
 
-CI's run of commit 50d031e took 4,821 s (80 minutes) on a clean
-checkout, against an aim of 30 minutes. Almost all of it is the top's
-flow, which the layout group waits for: in run 5 it took 4,059 s from
-synthesis to the checked GDS (detailed route 18 minutes; the ECO stage 34
-minutes, of which 13 minutes route again the 1,924 nets that the band-edge
-supply pairs meet and 18 minutes route the two electrical passes' changes).
-The function group ends within about 16 minutes, and the checks after the
-top's route take about 7 minutes together, 5 of them the placed top's
-early sign-off run. This commit runs the tile's early
-check, scan flush and proof, and the proof of the synthesized top against
-the RTL, in groups of their own beside the top's flow, which takes about 4
-minutes of checks off CI's path; a clean-build `make test` of it passed 25
-of 25 in 84 minutes at the lowest priority beside two whole sign-off runs,
-so its time on an idle machine was not measured here. No check was dropped.
-CI stays above its aim until the ECO stage's routing shrinks. Drawing the
-band-edge pairs in the grid stage before the first route, and routing only
-the nets that the electrical passes change, are the ways to it; neither
-was tried, since both change the layout and call for new sign-off runs,
-which this release does not make.
+CI's run of commit ddf8c81 on a clean checkout (run `top_margin` A), with
+an empty HOME and only short simulations beside it, passed 25 of 25 in
+1,622 s (27 minutes), against an aim of 30 minutes; release 1.0's took
+4,821 s. Most of it is the top's flow, which the layout group waits for:
+about 23.5 minutes from synthesis to the routed database (placement 1,
+clock tree 1.3, global route 1.5, detailed route 15.5 with the route
+stage's repairs, ECO stage 3.3), then 3 minutes of checks after the route.
+The ECO stage no longer draws the band-edge pairs over the routed layout,
+and its electrical passes route again only the nets whose pins changed (2
+for the markers and 49 for the passes). The function group ends in about
+16 minutes, beside the tile's and the top's flows. The release commit adds
+the hold cells given back in the route stage, which add no routing pass,
+and the stream bench and gate check in the function group; its CI time
+was not measured again. No check left CI.
 
 `make signoff` builds both levels to GDS, runs the whole sign-off of the tile
 and then of the top, each with `--record`, which renews `runs/signoff.csv`,
@@ -193,6 +204,8 @@ Other targets:
 | `make figures`, `make balance-tile` | utilization of both levels, tile clock figures, stage balance of the routed tile |
 | `make slvt`, `make fanout-top` | SLVT share at both levels, tile fanout of top registers |
 | `make hold-classes` | the routed top's hold cells by path class at FF |
+| `make bench-stream`, `make gate-check` | the stream bench's runs `headroom` and `row_maximum`; the clock gate check over the top-level testbench's runs |
+| `make eco-bench`, `make eco-mutants`, `make eco-doc` | the next release's patched bench on the patched RTL, its mutants of the new logic, and the patched documents |
 | `make scan-tile`, `make scan-top` | scan flush of every chain in the routed netlists |
 | `make latency`, `make latency-lanes4`, `make xcheck` | latency testbench; four-state run from both resets |
 | `make tile-equiv`, `make top-equiv` | equivalence of the routed netlists against the RTL |
