@@ -103,3 +103,34 @@ checkout:
 
 No item failed; the record check found all 15 figures equal to the
 tile's record.
+
+Release 1.0.1
+-------------
+
+Both release runs read the build of run 6 (``make signoff`` at commit
+45d664c from a clean checkout, run record "Top sign-off"), from the working
+checkout, whose configurations, RTL, benches and constraints were those of
+45d664c, so that the lock check compared the locked files. They ran side by side, with four jobs for the tile and eight for the
+top, and began as run 6's last project checks ran.
+
+The tile, 06:23 to 06:44:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 222 s
+   PASS  routing      5 of 5 items passed, 278 s
+   PASS  rtl          6 of 6 items passed, 561 s
+   PASS  bench        12 of 12 items passed, 806 s
+   PASS  ir           2 of 2 items passed, 1060 s
+   PASS  gatesim      18 of 18 items passed, 1068 s
+   PASS  drc          3 of 3 items passed, 1142 s
+   PASS  mutants      2 of 2 items passed, 1210 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS ssd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+No item failed, and the record check found all 15 figures equal to the
+record, which is release 1.0's. At a release the mutants are judged by the
+top-level testbench alone, so the notes still list survivor 17, which the
+stream bench catches in a whole run (run record "Mutant runs").

@@ -75,8 +75,8 @@ Results of `make signoff` at commit 45d664c (run 6), from a clean checkout,
 beside two-core drc runs of the tile and short simulations only: 15 of 15
 targets passed in 7,002 s (1 h 57 min).
 
-* `ssd_tile`: **SIGNOFF PASS**, 26 checks, every figure equal to release
-  1.0's record.
+* `ssd_tile`: **SIGNOFF PASS**, 26 checks; the record it wrote is release
+  1.0's, unchanged.
 * `capella_ssd`: **SIGNOFF OPEN**, 27 checks passed, open on the `tool:`
   row of the rtl check alone. Setup +22.6 ps at SS and hold +4.1 ps at FF
   in both modes, static drop 1.61% on VDD and 1.42% on VSS at 184.19 mW.
