@@ -70,3 +70,4 @@ top_margin,2026-12-23,capella_ssd,signoff,22.6,,4.1,,,,,run D: sign-off timing o
 top_margin,2026-12-23,capella_ssd,route,20.5,0.0,5.1,,0,,,run E: as D with each run judged after the last removal; final DEF byte for byte that of D
 top_margin,2026-12-23,ssd_tile,signoff,46.3,0.0,8.0,,0,4865,27284,run 6: make signoff at 45d664c from a clean checkout; SIGNOFF PASS with 26 checks; figures equal to release 1.0's record
 top_margin,2026-12-23,capella_ssd,signoff,22.6,0.0,4.1,,0,14967,100578,run 6: make signoff at 45d664c; SIGNOFF OPEN on the rtl check's tool: row alone; 27 checks passed; drop 1.61% VDD and 1.42% VSS; 184.19 mW; flat setup +23.7 ps and hold +4.2 ps; 15 of 15 targets in 7002 s
+ci_groups,2026-12-23,capella_ssd,test,,,,,,,,CI on a clean checkout of ae0bc5f with an empty HOME: 27 of 27 passed in 1667 s beside the top's release run; top flow 1364 s

@@ -54,9 +54,10 @@ E. As D, with each run of hold cells given back before the next is judged,
 Results
 -------
 
-The release column is run 6, ``make signoff`` from a clean checkout at
+The last column is run 6, ``make signoff`` from a clean checkout at
 the release commit, whose top layout is byte for byte that of D and E (the
-final DEF's MD5 is the same).
+final DEF's MD5 is the same), and CI's run of commit ae0bc5f on a clean
+checkout, beside the top's release run (27 of 27 passed).
 
 ==========================  ===============  =======  =======  =======
 figure                      1.0 (E4, run 5)  A        D, E     run 6
@@ -70,7 +71,7 @@ hold cells                  3,752            4,118    4,100    4,100
 first route markers         0                0        0        0
 nets routed again by ECO    1,924 and more   51       55       55
 ECO stage, minutes          15 (idle)        3.3      3.4      2.9
-CI, clean checkout          4,821 s          1,622 s  not run  not run
+CI, clean checkout          4,821 s          1,622 s  not run  1,667 s
 ==========================  ===============  =======  =======  =======
 
 Hold cells by class at FF (``make hold-classes``), with those that the

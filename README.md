@@ -164,20 +164,19 @@ top is synthesized, a fourth proves the synthesized top against the RTL. A
 group waits for a target that another group builds (`after:` in
 `tests/run_checks.sh`).
 
-CI's run of commit ddf8c81 on a clean checkout (run `top_margin` A), with
-an empty HOME and only short simulations beside it, passed 25 of 25 in
-1,622 s (27 minutes), against an aim of 30 minutes; release 1.0's took
-4,821 s. Most of it is the top's flow, which the layout group waits for:
-about 23.5 minutes from synthesis to the routed database (placement 1,
-clock tree 1.3, global route 1.5, detailed route 15.5 with the route
-stage's repairs, ECO stage 3.3), then 3 minutes of checks after the route.
-The ECO stage no longer draws the band-edge pairs over the routed layout,
-and its electrical passes route again only the nets whose pins changed (2
-for the markers and 49 for the passes). The function group ends in about
-16 minutes, beside the tile's and the top's flows. The release commit adds
-the hold cells given back in the route stage, which add no routing pass,
-and the stream bench and gate check in the function group; its CI time
-was not measured again. No check left CI.
+CI's run of commit ae0bc5f (release 1.0.1's flow and checks) on a clean
+checkout with an empty HOME passed 27 of 27 in 1,667 s (28 minutes),
+against an aim of 30 minutes, beside the top's release run at eight jobs;
+release 1.0's took 4,821 s. Most of it is the top's flow, which the layout
+group waits for: 1,364 s from synthesis to the routed database (placement
+1 minute, clock tree 1.3, global route 1.7, detailed route with the route
+stage's repairs 15.5, ECO stage 3.2), after the tile's flow (63 s), and
+then the placed top's early sign-off run (165 s) and 1.5 minutes of other
+checks. The ECO stage no longer draws the band-edge pairs over the routed
+layout, and its passes route again only the nets whose pins changed. The
+function group ends within 12 minutes beside the flows, the top's mutants
+(468 s) being its longest part. The run of commit ddf8c81 (run
+`top_margin` A) took 1,622 s for 25 checks. No check left CI.
 
 `make signoff` builds both levels to GDS, runs the whole sign-off of the tile
 and then of the top, each with `--record`, which renews `runs/signoff.csv`,
