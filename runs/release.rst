@@ -134,3 +134,34 @@ No item failed, and the record check found all 15 figures equal to the
 record, which is release 1.0's. At a release the mutants are judged by the
 top-level testbench alone, so the notes still list survivor 17, which the
 stream bench catches in a whole run (run record "Mutant runs").
+
+The top, 06:23 to 07:53, beside the tile's release run and, from 06:56,
+CI's run of a clean checkout:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        13 of 13 items passed, 86 s
+   PASS  equiv        6 of 6 items passed, 175 s
+   PASS  crossings    6 of 6 items passed, 240 s
+   PASS  gatesim      18 of 18 items passed, 480 s
+   PASS  mutants      2 of 2 items passed, 745 s
+   PASS  lvs          7 of 7 items passed, 830 s
+   FAIL  rtl          5 of 6 items passed, 1080 s
+         fail registers: 4281 of 23225 registers' next states differ from the RTL: u_prescale.delay_valid[1], ... [open: tool: the rtl check reads prescale's delay_valid ...]
+   PASS  drc          3 of 3 items passed, 2064 s
+   PASS  electrical   13 of 13 items passed, 2764 s
+   PASS  slack        42 of 42 items passed, 2771 s
+   PASS  ir           2 of 2 items passed, 4013 s
+   PASS  macros       11 of 11 items passed, 5006 s
+   PASS  routing      5 of 5 items passed, 5362 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... cell_area_um2=14967 wire_length_um=2.3166e+06 power_mw=184.19
+            period_ns=0.952 setup_slack_ns=0.022553 hold_slack_ns=0.004131 ...
+   SIGNOFF FAIL capella_ssd (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, faults
+
+Every check but rtl passed, and the record check found all 16 figures
+equal to run 6's record. A release run lets nothing stand open, so the rtl
+check's ``tool:`` row of ``signoff/pending`` (run record "RTL check of the
+top") fails it, and the top's release verdict is FAIL on that row alone.
+``make top-equiv`` stands in for the row and passed in CI's run.

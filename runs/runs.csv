@@ -71,3 +71,5 @@ top_margin,2026-12-23,capella_ssd,route,20.5,0.0,5.1,,0,,,run E: as D with each 
 top_margin,2026-12-23,ssd_tile,signoff,46.3,0.0,8.0,,0,4865,27284,run 6: make signoff at 45d664c from a clean checkout; SIGNOFF PASS with 26 checks; figures equal to release 1.0's record
 top_margin,2026-12-23,capella_ssd,signoff,22.6,0.0,4.1,,0,14967,100578,run 6: make signoff at 45d664c; SIGNOFF OPEN on the rtl check's tool: row alone; 27 checks passed; drop 1.61% VDD and 1.42% VSS; 184.19 mW; flat setup +23.7 ps and hold +4.2 ps; 15 of 15 targets in 7002 s
 ci_groups,2026-12-23,capella_ssd,test,,,,,,,,CI on a clean checkout of ae0bc5f with an empty HOME: 27 of 27 passed in 1667 s beside the top's release run; top flow 1364 s
+top_margin,2026-12-23,capella_ssd,release,22.6,,4.1,,0,14967,,release run on run 6's build: SIGNOFF FAIL on the rtl check's tool: row alone; 29 checks passed; record 16 of 16 equal
+top_margin,2026-12-23,ssd_tile,release,46.3,,8.0,,0,4865,,release run on run 6's build: SIGNOFF PASS with 28 checks; record 15 of 15 equal

@@ -80,7 +80,11 @@ targets passed in 7,002 s (1 h 57 min).
 * `capella_ssd`: **SIGNOFF OPEN**, 27 checks passed, open on the `tool:`
   row of the rtl check alone. Setup +22.6 ps at SS and hold +4.1 ps at FF
   in both modes, static drop 1.61% on VDD and 1.42% on VSS at 184.19 mW.
-* Release runs (`--release`, run record "Release runs"): RELEASE_SUMMARY
+* Release runs (`--release`, run record "Release runs"): `ssd_tile`
+  **SIGNOFF PASS** with 28 checks and its record equal; `capella_ssd`
+  **SIGNOFF FAIL** on the rtl check's `tool:` row alone, since a release
+  run lets nothing stand open. The other 29 checks passed, and all 16
+  figures equal run 6's record.
 
 The directory `eco/` holds the patches of the next release's result-stall
 register, with `make eco-bench`, `make eco-mutants` and `make eco-doc`.
@@ -97,7 +101,8 @@ The figures below come from run 6 and from the release runs on its build;
   62.0%. Both meet the die-area goals of the locked limits.
 * `ssd_tile` gives **SIGNOFF PASS** in its whole run and its release run.
 * `capella_ssd` gives **SIGNOFF OPEN** on the rtl check's `tool:` row alone,
-  with every other check passed (run record "Top sign-off", run 6).
+  with every other check passed (run record "Top sign-off", run 6); its
+  release run fails on that row alone (run record "Release runs").
 * Flat timing across the hierarchy met at SS and FF in both modes, with
   +23.7 ps of setup at SS and +4.2 ps of hold at FF in functional mode.
 * Known weaknesses: the SRAMs are empty cells in the top GDS, since the kit
