@@ -154,3 +154,70 @@ $(ECO_SRC)/doc.stamp: FORCE | build/.exists
 
 $(ECO_SRC)/doc.done: $(ECO_SRC)/doc.stamp
 	$(call eco_apply,doc,eco/result_stalls/doc.patch)
+
+# LAYOUT ECO
+# The routed top of the released layout takes the netlist of the patched
+# RTL. The released database is only read, so make still builds it as it was
+# released, and the ECO's results stand in a folder of their own.
+ECO_TOP := build/eco/capella_ssd
+ECO_BASE := $(TOP)
+ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+PNR_ECO_HOOKS := tools/pnr_eco_hooks.tcl
+
+export PNR_ECO_HOOKS
+
+.PHONY: eco-synth eco-netlist eco-layout eco-gds
+
+eco-synth: $(ECO_TOP)/synth.v
+eco-netlist: $(ECO_TOP)/eco.v
+eco-layout: $(ECO_TOP)/final.odb
+eco-gds: $(ECO_TOP)/final.gds
+
+$(ECO_TOP)/synth.stamp: FORCE | $(ECO_SRC)/rtl.done
+	$(call stamp,$(ECO_TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SS_LIBS) $(SRAM_LIB) $(DONT_USE) $(SYNTH_DONT_USE))
+
+$(ECO_TOP)/synth.v: $(ECO_TOP)/synth.stamp
+	mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs
+	MACRO_LIBS="$(SRAM_LIB)" BLACKBOXES=ssd_tile \
+	  $(SYNTH) capella_ssd $(TOP_FUNC_SDC) $@ $(ECO_TOP)/reports $(ECO_TOP_RTL) 2>&1 | tee $(ECO_TOP)/logs/synth.log
+
+# Chains of the released top, in the order that its flops stand.
+$(ECO_TOP)/chains.stamp: FORCE | $(ECO_BASE)/final.odb
+	$(call stamp,$(ECO_BASE)/final.odb flow/eco_chains.tcl flow/eco_scan.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/top_settings.tcl tools/tools.mk,)
+
+$(ECO_TOP)/chains.txt: $(ECO_TOP)/chains.stamp
+	mkdir -p $(ECO_TOP)/logs
+	ECO_BASE=$(ECO_BASE) ECO_CHAINS=$@ $(call pnr,flow/eco_chains.tcl,$(ECO_TOP)/logs/chains.log)
+
+# The patched netlist with scan flops, stitched as the released chains are.
+$(ECO_TOP)/eco.stamp: FORCE | $(ECO_TOP)/synth.v $(ECO_TOP)/chains.txt
+	$(call stamp,$(ECO_TOP)/synth.v $(ECO_TOP)/chains.txt $(TILE_LEF) $(TILE_LIB) flow/eco_netlist.tcl flow/eco_scan.tcl flow/scan_swap.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/top_libraries.tcl flow/top_settings.tcl tools/tools.mk,)
+
+$(ECO_TOP)/eco.v: $(ECO_TOP)/eco.stamp
+	ECO_SYNTH=$(ECO_TOP)/synth.v ECO_CHAINS=$(ECO_TOP)/chains.txt ECO_NETLIST=$@ \
+	  $(call pnr,flow/eco_netlist.tcl,$(ECO_TOP)/logs/netlist.log)
+
+# The layout stage: netlist update, placement of the new cells, clock
+# leaves, scan, routing of the changed nets, repair, fill.
+$(ECO_TOP)/layout.stamp: FORCE | $(ECO_TOP)/eco.v $(ECO_BASE)/final.odb
+	$(call stamp,$(ECO_TOP)/eco.v $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/eco_layout.tcl flow/eco_scan.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/top_corners.tcl flow/top_settings.tcl flow/top_repair.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) $(PNR_ECO_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/layout.stamp
+	mkdir -p $(ECO_TOP)/reports
+	ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_TOP) ECO_NETLIST=$(ECO_TOP)/eco.v TOP_BUILD=$(ECO_TOP) \
+	  $(call pnr,flow/eco_layout.tcl,$(ECO_TOP)/logs/layout.log)
+	cat $(ECO_TOP)/reports/route.rpt $(ECO_TOP)/reports/route.corners.rpt
+
+# GDS OF THE ECO'D TOP
+# Merged as the released top's is, with the same tile layout.
+$(ECO_TOP)/gds.stamp: FORCE | $(ECO_TOP)/final.odb
+	$(call stamp,$(ECO_TOP)/final.def $(TILE_GDS) $(TILE_LEF) flow/top_gds.py flow/check_gds.py,$(CELL_GDS) $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF))
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.stamp
+	klayout -zz -r flow/top_gds.py \
+	  -rd def=$(ECO_TOP)/final.def -rd out=$@ -rd tech=$(LAYOUT_TECH) \
+	  -rd lefs="$(TOP_LEFS)" -rd cells="$(CELL_GDS)" -rd blocks=$(TILE_GDS) -rd blackboxes=$(TOP_BLACK_BOXES) \
+	  2>&1 | tee $(ECO_TOP)/logs/gds.log
+	klayout -zz -r flow/check_gds.py \
+	  -rd gds=$@ -rd def=$(ECO_TOP)/final.def -rd lefs="$(TOP_LEFS)" -rd macros="$(TOP_MACROS)" \
+	  -rd blocks=$(TILE_GDS) -rd blackboxes=$(TOP_BLACK_BOXES) 2>&1 | tee $(ECO_TOP)/reports/gds_check.rpt

@@ -1,9 +1,9 @@
 # Mutants of the RESULT_STALLS logic, each a patch of the same name in
 # mutants/ on the patched RTL: name, file, change.
 id_version             apb_regs.sv  ID reads 0x53534401 again
-count_handshakes       drain.sv     the count takes cycles with res_tvalid and res_tready both high
-count_sink_not_ready   drain.sv     the count and its clock gate take every cycle with res_tready low
-count_valid            drain.sv     the count and its clock gate take every cycle with res_tvalid high
+count_handshakes       drain.sv     the stalled beat register takes cycles with res_tvalid and res_tready both high
+count_sink_not_ready   drain.sv     the stalled beat register takes every cycle with res_tready low
+count_valid            drain.sv     the stalled beat register takes every cycle with res_tvalid high
 count_not_cleared      drain.sv     a core reset keeps the count
 gate_without_reset     drain.sv     the count's clock gate leaves out the reset, so a reset outside a stall keeps the count
 snapshot_source        apb_regs.sv  the snapshot takes the DROPPED count instead

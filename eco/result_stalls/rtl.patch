@@ -119,16 +119,27 @@
  );
  
    localparam int DEPTH = 4;                        // beats queued behind the output register
-@@ -273,6 +276,23 @@
+@@ -273,6 +276,34 @@
      res_tdata <= queue_data[read_pointer];
    end
  
 +  // RESULT STALLS
++  // A stalled beat is registered here, by the result stream, and counted in
++  // the next cycle, so that only this one bit has to reach the count beside
++  // the APB registers within a cycle.
++  logic stalled;
 +  logic stall_clk;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      stalled <= 1'b0;
++    else
++      stalled <= res_tvalid && !res_tready;
++  end
 +
 +  clock_gate u_stall_gate (
 +    .clk         (clk),
-+    .enable      ((res_tvalid && !res_tready) || !rst_n),
++    .enable      (stalled || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (stall_clk)
 +  );
@@ -136,7 +147,7 @@
 +  always_ff @(posedge stall_clk) begin
 +    if (!rst_n)
 +      stall_count <= '0;
-+    else if (res_tvalid && !res_tready)
++    else if (stalled)
 +      stall_count <= stall_count + 32'd1;
 +  end
 +
