@@ -19,9 +19,5 @@ count_16_bits          drain.sv     the count wraps at 2^16
 # output. A tied test enable would break the scan chain through the count,
 # which the scan flush of the ECO's netlist would show.
 
-# Listed misses: a survivor stays listed here until a run catches it.
-# The copy is then one of the live count at the capture edge rather than one
-# taken with SEGMENTS, DROPPED and LAST_LENGTH. Every value it can show is one
-# the count held within the copy lag, so no read of the bench tells it apart.
-# It is a crossing of 32 bits without the handshake.
-miss snapshot_bypass
+# Listed misses, one "miss NAME" line each: a survivor stays listed until a
+# run catches it. None is listed now.

@@ -46,7 +46,7 @@
          fail("ID read wrong during random resets");
 --- a/tb/capella_tb.sv
 +++ b/tb/capella_tb.sv
-@@ -18,8 +18,11 @@
+@@ -18,8 +18,12 @@
    localparam logic [11:0] ADDR_SEGMENTS = 12'h00C;
    localparam logic [11:0] ADDR_DROPPED = 12'h010;
    localparam logic [11:0] ADDR_LAST_LENGTH = 12'h014;
@@ -56,10 +56,11 @@
    localparam int CORE_IN_RESET = 8;
 +  localparam real COPY_LAG_NS = 150.0;        // oldest snapshot a register copy may show
 +  localparam int LONG_STALL = 70000;          // clk cycles, past 2^16
++  localparam logic [31:0] PROTOCOL_ERROR = 32'h8;
  
    // CLOCKS AND RESETS
    real clk_period_ns = 0.952;
-@@ -100,6 +103,7 @@
+@@ -100,6 +104,7 @@
    logic [31:0]  info [INFO_WORDS_MAX];
  
    string test_name = "workload";
@@ -67,7 +68,51 @@
    int unsigned seed = 1;
    int op_total;
    int result_total;
-@@ -313,6 +317,73 @@
+@@ -224,6 +229,12 @@
+   int inside_stalls = 0;
+   bit inside_check = 1'b0;
+ 
++  // Beats without a start mark, offered once the vectors run out, which the
++  // ingress drops while it waits for a segment start
++  bit made_beats = 1'b0;
++  bit made_offered = 1'b0;
++  int made_accepted = 0;
++
+   function automatic bit segment_starts_at(int position);
+     for (int segment = 0; segment < segment_total; segment++)
+       if (segment_op_start(segment) == position)
+@@ -234,7 +245,10 @@
+   always @(posedge clk) begin
+     if (inside_check && op_tvalid && !op_tready && !segment_starts_at(op_index))
+       inside_stalls++;
+-    if (op_tvalid && op_tready) begin
++    if (op_tvalid && op_tready && made_offered) begin
++      made_accepted++;
++      last_progress = cycle;
++    end else if (op_tvalid && op_tready) begin
+       for (int segment = 0; segment < segment_total; segment++)
+         if (segment_op_start(segment) == op_index)
+           segment_first_cycle[segment] = cycle;
+@@ -243,11 +257,18 @@
+     end
+ 
+     if (!op_tvalid || op_tready) begin
++      made_offered <= 1'b0;
+       if (op_index < op_limit && !source_pause && $urandom_range(99) >= source_gap_pct) begin
+         op_tvalid <= 1'b1;
+         op_tdata <= op_memory[op_index][511:0];
+         op_tuser <= op_memory[op_index][528:512];
+         op_tlast <= op_memory[op_index][529];
++      end else if (made_beats && op_index >= op_limit) begin
++        op_tvalid <= 1'b1;
++        op_tdata <= {16{$urandom()}};
++        op_tuser <= '0;
++        op_tlast <= 1'b0;
++        made_offered <= 1'b1;
+       end else begin
+         op_tvalid <= 1'b0;
+       end
+@@ -313,6 +334,73 @@
      res_tready <= sink_enable && !sink_stall && $urandom_range(99) >= sink_gap_pct;
    end
  
@@ -141,7 +186,7 @@
    // CORE RESET
    // The stream outputs must be low from the second sampling edge after rst_n
    // falls. The first edge may still complete a handshake with the old values.
-@@ -450,6 +521,7 @@
+@@ -450,6 +538,7 @@
      expect_register(ADDR_SEGMENTS, segments, "SEGMENTS");
      expect_register(ADDR_DROPPED, dropped, "DROPPED");
      expect_register(ADDR_LAST_LENGTH, last_length, "LAST_LENGTH");
@@ -149,7 +194,7 @@
    endtask
  
    task automatic expect_reset_values();
-@@ -763,18 +835,20 @@
+@@ -763,18 +852,20 @@
  
    task automatic run_errors();
      // unmapped addresses, ignored address bits and read-only fields
@@ -172,15 +217,16 @@
      expect_reset_values();
  
      // over-length segment and a beat after op_tlast, then W1C one flag at a time
-@@ -819,6 +893,199 @@
+@@ -819,6 +910,319 @@
      run_chunk(0);
    endtask
  
 +  // RESULT STALLS
 +  // The core reset vectors, with random back-pressure throughout and
 +  // RESULT_STALLS read all along. The second core reset falls while the sink
-+  // holds a beat, one stall runs past 2^16 cycles, and the APB reset, longer
-+  // than the copy lag, also falls in a stall.
++  // holds a beat, one stall runs past 2^16 cycles, and two APB resets, longer
++  // than the copy lag, fall in a stall in which the ingress also drops a beat
++  // in every cycle.
 +  bit sink_varies = 1'b0;
 +
 +  task automatic vary_sink();
@@ -286,13 +332,113 @@
 +    join
 +  endtask
 +
-+  // The read that starts as the APB reset is released returns the copy's
-+  // reset value, because no snapshot can arrive before it completes. The
-+  // reads right after it meet the first snapshot, which is as old as the reset.
-+  task automatic apb_reset_stalls(input int hold_cycles);
++  // SNAPSHOT PAIRS
++  // While the sink holds a beat and the ingress drops a beat in every cycle,
++  // RESULT_STALLS and DROPPED rise together in the core, so the two copies
++  // of one snapshot differ by the same amount in every snapshot. Snapshots
++  // arrive in order, so RESULT_STALLS read before DROPPED may differ from it
++  // by no more than that amount, and RESULT_STALLS read after it by no less.
++  int pair_window_start = -1;     // trace index from which every edge had both
++  int pair_window = -1;           // the window that the reads are judged in
++  bit pair_dropped [$];
++  longint pair_value [$];
++
++  always @(posedge clk) begin
++    if (rst_n && res_tvalid && !res_tready && op_tvalid && op_tready && made_offered) begin
++      if (pair_window_start < 0)
++        pair_window_start = stall_trace.size();
++    end else begin
++      pair_window_start = -1;
++    end
++  end
++
++  task automatic wait_pair_window();
++    int unsigned value;
++    longint give_up = cycle + 2000;
++    while ((pair_window_start < 0 || stall_trace.size() - pair_window_start < 2 * stall_lag_cycles)
++           && cycle < give_up)
++      read_stalls("in a stall", value);
++    if (pair_window_start < 0 || stall_trace.size() - pair_window_start < 2 * stall_lag_cycles)
++      fail("the ingress did not drop a beat in every cycle of the sink stall");
++    pair_window = pair_window_start;
++  endtask
++
++  task automatic expect_pair_window(input string where);
++    if (pair_window < 0 || pair_window_start != pair_window)
++      fail($sformatf("the sink took its beat or the ingress took no beat %s", where));
++  endtask
++
++  // Back-to-back reads that alternate between the two registers. Reset
++  // values right after an APB reset are left out of the pairs.
++  task automatic read_pairs(input int count, input bit first_dropped);
 +    logic [31:0] data;
 +    logic error;
 +    int waits;
++    int done;
++    bit dropped = first_dropped;
++    repeat (count) begin
++      apb_transfer(1'b0, dropped ? ADDR_DROPPED : ADDR_RESULT_STALLS, '0, data, error, waits);
++      done = stall_trace.size() - 1;
++      if (waits != 0 || error)
++        fail($sformatf("%s read took %0d wait states, error %0b", dropped ? "DROPPED" : "RESULT_STALLS",
++                       waits, error));
++      if (!dropped)
++        check_stalls(data, "between DROPPED reads");
++      expect_pair_window("between the reads");
++      if (data != 0 || apb_reset_end < 0 || done > apb_reset_end + apb_hold_cycles) begin
++        pair_dropped.push_back(dropped);
++        pair_value.push_back(longint'(data));
++      end
++      dropped = !dropped;
++    end
++  endtask
++
++  function automatic void check_pairs();
++    longint earlier = 0;            // largest difference with RESULT_STALLS read first
++    longint later = 0;              // smallest difference with RESULT_STALLS read second
++    int earlier_at [2];
++    int later_at [2];
++    bit earlier_seen = 1'b0;
++    bit later_seen = 1'b0;
++    longint difference;
++    for (int stalls = 0; stalls < pair_value.size(); stalls++) begin
++      if (pair_dropped[stalls])
++        continue;
++      for (int dropped = 0; dropped < pair_value.size(); dropped++) begin
++        if (!pair_dropped[dropped])
++          continue;
++        difference = pair_value[stalls] - pair_value[dropped];
++        if (stalls < dropped && (!earlier_seen || difference > earlier)) begin
++          earlier = difference;
++          earlier_at = '{stalls, dropped};
++          earlier_seen = 1'b1;
++        end
++        if (stalls > dropped && (!later_seen || difference < later)) begin
++          later = difference;
++          later_at = '{stalls, dropped};
++          later_seen = 1'b1;
++        end
++      end
++    end
++    $display("snapshot pairs: %0d reads, RESULT_STALLS - DROPPED at most %0d read first, at least %0d read second",
++             pair_value.size(), earlier, later);
++    if (!earlier_seen || !later_seen)
++      fail("too few reads of RESULT_STALLS and DROPPED in the stall to compare");
++    else if (earlier > later)
++      fail({$sformatf("RESULT_STALLS and DROPPED are not from one snapshot: RESULT_STALLS %0d (read %0d) ",
++                      pair_value[earlier_at[0]], earlier_at[0]),
++            $sformatf("before DROPPED %0d, but RESULT_STALLS %0d (read %0d) after DROPPED %0d",
++                      pair_value[earlier_at[1]], pair_value[later_at[0]], later_at[0], pair_value[later_at[1]])});
++  endfunction
++
++  // The read that starts as the APB reset is released returns the copies'
++  // reset values, because no snapshot can arrive before it completes. The
++  // reads right after it meet the first snapshot, which is as old as the reset.
++  task automatic apb_reset_stalls(input int hold_cycles, input bit first_dropped, input int reads);
++    logic [31:0] data;
++    logic error;
++    int waits;
++    string name = first_dropped ? "DROPPED" : "RESULT_STALLS";
 +    @(posedge apb_clk);
 +    #(APB_PERIOD_NS / 4.0);
 +    apb_rst_n = 1'b0;
@@ -301,17 +447,14 @@
 +    repeat (hold_cycles) @(posedge apb_clk);
 +    #(APB_PERIOD_NS / 4.0);
 +    apb_rst_n = 1'b1;
-+    apb_transfer(1'b0, ADDR_RESULT_STALLS, '0, data, error, waits);
++    apb_transfer(1'b0, first_dropped ? ADDR_DROPPED : ADDR_RESULT_STALLS, '0, data, error, waits);
 +    if (waits < 1 || waits > 5 || error)
-+      fail($sformatf("RESULT_STALLS read right after the APB reset took %0d wait states, error %0b",
-+                     waits, error));
++      fail($sformatf("%s read right after the APB reset took %0d wait states, error %0b", name, waits, error));
 +    if (data !== 32'h0)
-+      fail($sformatf("RESULT_STALLS right after the APB reset reads %0d, expected its reset value 0", data));
-+    $display("RESULT_STALLS right after the APB reset: %0d, bench count %0d", data, stall_count);
-+    repeat (8) begin
-+      apb_transfer(1'b0, ADDR_RESULT_STALLS, '0, data, error, waits);
-+      check_stalls(data, "after the APB reset");
-+    end
++      fail($sformatf("%s right after the APB reset reads %0d, expected its reset value 0", name, data));
++    $display("%s right after the APB reset: %0d, bench count %0d stalls, %0d beats made", name, data,
++             stall_count, made_accepted);
++    read_pairs(reads, !first_dropped);
 +  endtask
 +
 +  task automatic expect_stall(input string where);
@@ -354,25 +497,47 @@
 +    if (stall_count <= 32'h1_0000)
 +      fail($sformatf("the long stall left the count at %0d", stall_count));
 +
-+    // APB reset while the sink holds row 2 of segment 4
++    // APB resets while the sink holds row 2 of segment 4 and the ingress
++    // drops beats of the bench's own. The two resets start the reads after
++    // them with opposite registers, so that the first snapshot after one of
++    // them is read in each order.
 +    poll_stalls_until_results(segment_result_start(4) + 4 * 2 + 1);
 +    sink_stall = 1'b1;
-+    poll_stalls_cycles($urandom_range(400, 200), "in a stall");
-+    expect_stall("at the APB reset");
-+    apb_reset_stalls(30);
-+    poll_stalls_cycles($urandom_range(400, 200), "in a stall after the APB reset");
++    made_beats = 1'b1;
++    wait_pair_window();
++    read_pairs($urandom_range(40, 20), 1'b0);
++    expect_stall("at the first APB reset");
++    expect_pair_window("at the first APB reset");
++    apb_reset_stalls(30, 1'b0, 16);
++    read_pairs($urandom_range(40, 20), 1'b0);
++    expect_stall("at the second APB reset");
++    expect_pair_window("at the second APB reset");
++    apb_reset_stalls(30, 1'b1, 16);
++    read_pairs($urandom_range(40, 20), 1'b0);
++    expect_pair_window("at the end of the reads");
++    made_beats = 1'b0;
 +    sink_stall = 1'b0;
++    check_pairs();
++
++    // the beats made after op_tlast count in DROPPED and set protocol_error
 +    poll_stalls_until_results(chunk_result_end(2));
 +    sink_varies = 1'b0;
 +    sink_gap_pct = 0;
-+    run_chunk(2);
++    wait_chunk(2);
++    apb_idle(SNAPSHOT_WAIT);
++    $display("registers after chunk 2 and %0d beats made: STATUS %0h, SEGMENTS %0d, DROPPED %0d expected",
++             made_accepted, chunk_status(2) | PROTOCOL_ERROR, chunk_segments(2),
++             chunk_dropped(2) + made_accepted);
++    expect_registers(chunk_status(2) | PROTOCOL_ERROR, chunk_segments(2), chunk_dropped(2) + made_accepted,
++                     chunk_last_length(2));
++    clear_status();
 +    $display("RESULT_STALLS counted %0d stalls since the last core reset", stall_count);
 +  endtask
 +
    task automatic run_numerics();
      for (int chunk = 0; chunk < chunk_total; chunk++)
        run_chunk(chunk);
-@@ -829,15 +1096,21 @@
+@@ -829,15 +1233,21 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
@@ -397,7 +562,7 @@
      for (int segment = 0; segment < SEGMENTS_MAX; segment++) begin
        segment_first_cycle[segment] = 0;
        segment_mismatches[segment] = 0;
-@@ -845,11 +1118,11 @@
+@@ -845,11 +1255,11 @@
      $display("run %s: seed %0d, %0d operand beats, %0d result beats, %0d segments, clk %0.3f ns",
               test_name, seed, op_total, result_total, segment_total, clk_period_ns);
      if (op_total == 0 || chunk_total == 0) begin
@@ -411,7 +576,7 @@
        finish_run();
      end
  
-@@ -876,6 +1149,7 @@
+@@ -876,6 +1286,7 @@
        "errors": run_errors();
        "numerics": run_numerics();
        "tail": run_tail();
