@@ -12,3 +12,11 @@ proc take_netlist {file} {
 proc mend_route {} {
   finish_route
 }
+
+# ROUTING OF THE CHANGED NETS
+# The router loads the wires that stand and may move them to make way. Nets
+# listed first are routed first and give way last, so every net that kept
+# its wires is listed, and the changed nets route round them.
+proc route_changed_nets {layers report held} {
+  detailed_route {*}$layers -output_drc $report -verbose 1 -first_nets $held
+}
