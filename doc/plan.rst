@@ -12,9 +12,10 @@ where C, B and X are 64-element BF16 rows and A is the running sum of the
 per-token log-decay. It is hardened on ASAP7 as two levels: the tile
 ``ssd_tile``, placed eight times, and the top ``capella_ssd``, which holds the
 tiles, twelve ``fakeram7_256x256`` SRAMs and the shared logic. The core clock
-is 1.05 GHz (952 ps) at SS. This note is the specification. The ports, stream
-formats and registers are in the interface note, and the bit-exact reference
-model is ``model/capella_model.py``.
+is 1.05 GHz (952 ps) at SS. This note is the specification of release 1.1.
+The ports, stream formats and registers are in the interface note, and the
+bit-exact reference model is ``model/capella_model.py``. The last section
+lists what differs from 1.0.1.
 
 Data flow
 ---------
@@ -151,7 +152,7 @@ top    c_loader              C reads and the C load bus into the tiles' shadow r
 top    bcast_leaf            replicated leaf registers for BX, C, drain and row
                              control, one per tile pair
 top    drain                 reads the tile output buffers in row order, result
-                             stream master
+                             stream master, result stall count
 top    row_exponent_store    e_B and e_X of every row, and the 16 sub-block scales
 top    apb_regs              APB slave and registers on ``apb_clk``, crossings
 top    ssd_sram              wrapper of the SRAM macro
@@ -736,3 +737,61 @@ at 10.6 mW (run ``tile_signoff``), twelve SRAMs at about 6 mW as the drop
 analysis counts them, and about 35 mW for the top's own cells, scaled from
 the tile's power per cell. At 0.7 V that is about 5.7 mA a pad. These
 figures are estimates until the top's own power run replaces them.
+
+Changes from 1.0.1
+------------------
+
+Release 1.1 adds the register RESULT_STALLS (interface note, section "APB
+registers") as a functional ECO on the 1.0.1 design. The RTL and testbench
+of 1.0.1 stay as they are, and the change is a patch that the build applies
+to a copy of them.
+
+* The drain registers every ``clk`` cycle in which ``res_tvalid`` is high
+  and ``res_tready`` low (``stalled``), and a 32-bit counter behind its own
+  clock gate counts that register one cycle later. The core reset clears
+  both, and the gate's enable includes that reset. The register stands by
+  the result stream and the counter by the APB registers, so only one bit
+  crosses the south band channel, which has no room for the count's 32.
+* The counter crosses to ``apb_clk`` in the existing snapshot, beside the
+  SEGMENTS, DROPPED and LAST_LENGTH counts. Its held copy on the ``clk``
+  side is loaded with theirs and is not reset, and its APB copy is captured
+  with theirs and reset by the APB reset. No new crossing scheme is added.
+* The APB decoder maps word 6 (0x018), and ID carries version 02.
+
+Ports, the pin map, clocks, tiles, SRAMs, the arithmetic, throughput and
+latency do not change.
+
+ECO size
+~~~~~~~~
+
+The ECO is made on the routed 1.0.1 top (``make eco-layout``). It adds cells
+and routes nets again, and moves, resizes or removes no cell of 1.0.1
+except gates that the new read multiplexer replaces. The bounds below are
+derived from the patch and are the targets of the ECO's sign-off
+configuration.
+
+==================================================  ======
+added cells                                         bound
+==================================================  ======
+97 flops (count 32, held copy 32, APB copy 32,       97
+``stalled``)
+one inverter on each flop's QN output                97
+clock gate, ``stalled`` logic and gate enable        5
+32-bit incrementer, up to 3 cells a bit              96
+count reset and hold, up to 2 a bit                  64
+held copy load, 1 a bit                              32
+APB copy reset and capture, up to 2 a bit            64
+read multiplexer, up to 3 a bit, and decode          104
+hold cells, one for each new D and SI pin            194
+clock, ``scan_en`` and repair buffers                40
+total, rounded up                                    800
+==================================================  ======
+
+* Cells removed: up to 2 gates of the old read multiplexer for each of the
+  32 bits of read data and 8 of its decode, 72.
+* Nets routed again: one output net for each added cell (800), one clock
+  net for each new register or gate (98), the scan links that the new flops
+  join (97), the nets into removed gates (3 for each, 216) and the nets that
+  the new logic taps (16), 1,227, rounded up to 1,250. The router may move
+  wires of nets that the change does not touch to make way, and these count
+  too, so the ECO stage has them give way last.

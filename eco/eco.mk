@@ -66,7 +66,7 @@ ECO_RUN_SECONDS := 300
 ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/capella_ssd.json"))["files"]))')
 ECO_MODELS = $(ECO_SRC)/tb/models/ICGx1_ASAP7_75t_L.sv $(ECO_SRC)/tb/models/fakeram7_256x256.sv
 
-.PHONY: eco-bench eco-mutants eco-doc
+.PHONY: eco-bench eco-mutants
 
 # $(call eco_bench_runs,RTL FOLDER,OUTPUT FOLDER)
 # Every run of the patched bench on the RTL in the folder, one line each in
@@ -145,16 +145,6 @@ eco-mutants: eco-bench $(ECO_VERDICTS)
 	done < $(ECO_MUTANTS)/verdicts.txt; \
 	exit $$status
 
-# DOCUMENTS OF THE ECO
-# The specification and the interface note of the release that the ECO makes.
-eco-doc: $(ECO_SRC)/doc.done
-
-$(ECO_SRC)/doc.stamp: FORCE | build/.exists
-	$(call stamp,$(sort $(shell find doc -type f)) eco/result_stalls/doc.patch eco/eco.mk,)
-
-$(ECO_SRC)/doc.done: $(ECO_SRC)/doc.stamp
-	$(call eco_apply,doc,eco/result_stalls/doc.patch)
-
 # LAYOUT ECO
 # The routed top of the released layout takes the netlist of the patched
 # RTL. The released database is only read, so make still builds it as it was
@@ -190,10 +180,10 @@ $(ECO_TOP)/chains.txt: $(ECO_TOP)/chains.stamp
 	ECO_BASE=$(ECO_BASE) ECO_CHAINS=$@ $(call pnr,flow/eco_chains.tcl,$(ECO_TOP)/logs/chains.log)
 
 # The patched netlist with scan flops, stitched as the released chains are.
-$(ECO_TOP)/eco.stamp: FORCE | $(ECO_TOP)/synth.v $(ECO_TOP)/chains.txt
+$(ECO_TOP)/netlist.stamp: FORCE | $(ECO_TOP)/synth.v $(ECO_TOP)/chains.txt
 	$(call stamp,$(ECO_TOP)/synth.v $(ECO_TOP)/chains.txt $(TILE_LEF) $(TILE_LIB) flow/eco_netlist.tcl flow/eco_scan.tcl flow/scan_swap.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/top_libraries.tcl flow/top_settings.tcl tools/tools.mk,)
 
-$(ECO_TOP)/eco.v: $(ECO_TOP)/eco.stamp
+$(ECO_TOP)/eco.v: $(ECO_TOP)/netlist.stamp
 	ECO_SYNTH=$(ECO_TOP)/synth.v ECO_CHAINS=$(ECO_TOP)/chains.txt ECO_NETLIST=$@ \
 	  $(call pnr,flow/eco_netlist.tcl,$(ECO_TOP)/logs/netlist.log)
 
@@ -221,3 +211,24 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.stamp
 	klayout -zz -r flow/check_gds.py \
 	  -rd gds=$@ -rd def=$(ECO_TOP)/final.def -rd lefs="$(TOP_LEFS)" -rd macros="$(TOP_MACROS)" \
 	  -rd blocks=$(TILE_GDS) -rd blackboxes=$(TOP_BLACK_BOXES) 2>&1 | tee $(ECO_TOP)/reports/gds_check.rpt
+
+# VIEWS OF THE ECO'D TOP
+# Written as the released top's are, one corner a session.
+ECO_TOP_VIEWS := $(ECO_TOP)/views/capella_ssd.lef $(ECO_TOP)/views/capella_ssd_ss.lib $(ECO_TOP)/views/capella_ssd_ff.lib
+
+.PHONY: eco-views
+
+eco-views: $(ECO_TOP_VIEWS)
+
+$(ECO_TOP)/views.stamp: FORCE | $(ECO_TOP)/final.odb
+	$(call stamp,$(ECO_TOP)/final.odb $(ECO_TOP)/final.spef $(TOP_FUNC_SDC) $(TILE_LIB) $(TOP_FF_TILE_LIB) flow/top_settings.tcl flow/top_views.tcl tools/tools.mk,$(SS_LIBS) $(FF_LIBS) $(SRAM_LIB))
+
+$(ECO_TOP_VIEWS) &: $(ECO_TOP)/views.stamp
+	mkdir -p $(ECO_TOP)/views $(ECO_TOP)/logs
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $(TOP_FUNC_SDC) > $(ECO_TOP)/views/capella_ssd.views.sdc
+	grep -q 'all_inputs -no_clocks' $(ECO_TOP)/views/capella_ssd.views.sdc
+	VIEW_CORNER=ss TOP_BUILD=$(ECO_TOP) $(call pnr,flow/top_views.tcl,$(ECO_TOP)/logs/views_ss.log)
+	VIEW_CORNER=ff TOP_BUILD=$(ECO_TOP) $(call pnr,flow/top_views.tcl,$(ECO_TOP)/logs/views_ff.log)
+	cat $(ECO_TOP)/views/latency_ss.rpt $(ECO_TOP)/views/latency_ff.rpt
+
+include eco/eco_checks.mk

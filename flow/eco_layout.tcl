@@ -126,9 +126,8 @@ foreach inst $added {
 # and 11,478 of the router's 11,873 markers after three passes lay there, at
 # x 100 to 200 um and y 80 to 120 um (run eco_result_stalls, B). New gates then
 # move to the median of the other pins on their nets, in rounds, so that a
-# cone of new logic gathers between the registers that it joins. Each net
-# pulls once, from the median of its other pins. Clock, scan and other nets of
-# more than top_eco_net_pins pins do not pull.
+# cone of new logic gathers between the registers that it joins. Clock,
+# scan and other nets of more than top_eco_net_pins pins do not pull.
 set top_eco_anchors {
   u_drain.stalled* u_drain.res_t*
   u_drain.*        u_apb.held_*
@@ -172,8 +171,13 @@ dict for {anchor count} $anchor_counts {
   puts "anchor: $count new registers of $anchor"
 }
 
-# One point a net: the median of the net's other pins, so that a net of
-# many pins pulls no harder than one of two.
+# One point a net, the median of its other pins, counted once for each of
+# those pins up to top_eco_net_weight, so that a cell follows the side of
+# its logic that has more pins, and a wide net pulls no harder than a few.
+# A net that a buffer or inverter drives does not pull, since the step below
+# may join the input to another net of that tree.
+set top_eco_net_weight 8
+
 proc pulls {inst} {
   set points {}
   foreach iterm [$inst getITerms] {
@@ -182,6 +186,10 @@ proc pulls {inst} {
       continue
     }
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $::top_eco_net_pins} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {[$iterm isInputSignal] && $driver ne "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     set pins {}
@@ -195,7 +203,10 @@ proc pulls {inst} {
       lappend pins [list $x $y]
     }
     if {[llength $pins] > 0} {
-      lappend points [list [median [lmap pin $pins {lindex $pin 0}]] [median [lmap pin $pins {lindex $pin 1}]]]
+      set point [list [median [lmap pin $pins {lindex $pin 0}]] [median [lmap pin $pins {lindex $pin 1}]]]
+      for {set count 0} {$count < min([llength $pins], $::top_eco_net_weight)} {incr count} {
+        lappend points $point
+      }
     }
   }
   return $points
@@ -333,6 +344,125 @@ foreach inst $added {
 }
 lap clock
 
+# BUFFERED INPUTS
+# The netlist update joins a new cell's input to any net that carries its
+# signal, which for the core reset was a branch of its buffer tree 170 um
+# away, across the south band channel. Each input of a new cell that lies on
+# such a tree moves to the nearest net of the same tree and the same sense,
+# one that a cell of the starting point reads. Clock pins are left to the
+# step above.
+proc is_buffer {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+proc is_inverter {inst} {
+  regexp {^(INV|CKINV)} [[$inst getMaster] getName]
+}
+
+# The root net of a net's buffer tree, and whether the net is inverted from it.
+proc tree_root {net} {
+  set inverted 0
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return [list $net $inverted]
+    }
+    if {[is_inverter [$driver getInst]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return [list $net $inverted]
+    }
+    set net $input
+  }
+}
+
+# Nets of a tree from its root: name, net, sense and the places of the cells
+# of the starting point that read it.
+proc tree_nets {root} {
+  set found {}
+  set nets [list [list $root 0]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach entry $nets {
+      lassign $entry net inverted
+      set readers {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] [expr {[is_inverter $inst] ? !$inverted : $inverted}]]
+            }
+          }
+        } elseif {![dict exists $::is_new [$inst getName]]} {
+          lappend readers [$inst getLocation]
+        }
+      }
+      lappend found [list $net $inverted $readers]
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set moved_inputs 0
+set trees [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [[$iterm getMTerm] getName] in {CLK GCLK}} {
+      continue
+    }
+    # A net that no buffer drives counts as a tree only where it is large.
+    lassign [tree_root $net] root inverted
+    if {$root eq $net && [llength [$net getITerms]] < $top_eco_net_pins} {
+      continue
+    }
+    if {![dict exists $trees [$root getName]]} {
+      dict set trees [$root getName] [tree_nets $root]
+    }
+    set tree [dict get $trees [$root getName]]
+    if {[llength $tree] < 2} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach entry $tree {
+      lassign $entry candidate sense readers
+      if {$sense != $inverted} {
+        continue
+      }
+      foreach point $readers {
+        lassign $point rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne "" && $best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_inputs
+    }
+  }
+}
+puts "buffered inputs: $moved_inputs inputs of new cells moved to nearer nets of their trees"
+lap inputs
+
 # SCAN CHAINS
 # Each new scan flop joins a chain of its clock's domain right after the
 # flop of that chain nearest to it. Flops that join after the same flop
@@ -422,7 +552,12 @@ lap scan
 
 # ROUTING
 # Only nets whose pins changed lose their wires. The router loads every
-# other wire as it stands and routes around it.
+# other wire as it stands and may move it to make way, so the nets that
+# keep their wires are routed first and give way last. Without that, the
+# router moved 2,643 nets that the change did not touch, most of them in
+# the south band channel over tile 3; with it, 846 nets that were there
+# before changed their wires, about 270 of them for pins that changed (run
+# eco_result_stalls, G).
 proc changed_nets {} {
   set changed {}
   dict for {name pins} [net_pins] {
@@ -448,8 +583,14 @@ proc route_changes {} {
     }
   }
   global_route -end_incremental
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      lappend held [$net getName]
+    }
+  }
   set_thread_count 8
-  detailed_route {*}$::route_layers -output_drc $::build/reports/eco_route.drc.rpt -verbose 1
+  route_changed_nets $::route_layers $::build/reports/eco_route.drc.rpt $held
   mend_route
   set_thread_count 4
 }
