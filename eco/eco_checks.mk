@@ -12,7 +12,7 @@ define eco_layout
 endef
 
 .PHONY: eco-scan-top eco-flat-timing eco-hold-classes eco-slvt eco-fanout-top eco-figures \
-        eco-tile-gds eco-signoff-top
+        eco-tile-gds eco-signoff-top eco-handoff
 
 # SCAN FLUSH
 # All twenty chains through the ECO'd netlist and its eight tiles. The tile's
@@ -97,3 +97,12 @@ eco-tile-gds: | build/.exists
 # both are made before the run.
 eco-signoff-top: $(ECO_TOP)/final.gds $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done
 	signoff run signoff/capella_ssd_eco.toml -j 8 --record
+
+# HAND-OFF OF RELEASE 1.1
+# The set of the tile and the ECO'd top, with the parasitics of the ECO's
+# sign-off run.
+ECO_HANDOFF_RUN ?= eco_result_stalls I
+
+eco-handoff: | build/.exists
+	$(MAKE) $(ECO_CHECK_FLAGS) handoff HANDOFF_TOP=$(ECO_TOP) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF_TOP) \
+	  HANDOFF_RUN="$(ECO_HANDOFF_RUN)"

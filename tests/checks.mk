@@ -297,9 +297,13 @@ test:
 # takes about 20 minutes, the top's flow about an hour). Each whole run
 # renews its level's figures in runs/signoff.csv. The top's whole run takes
 # about two and a quarter hours with eight jobs.
+# The top's group then applies release 1.1's ECO to the routed top, signs
+# off the ECO'd top, runs the project's checks on it and gathers the
+# hand-off set of release 1.1 from it.
 SIGNOFF_TILE_CHECKS := latency latency-lanes4 xcheck signoff-tile balance-tile scan-tile
 SIGNOFF_TOP_CHECKS := top-gds signoff-top figures flat-timing scan-top slvt fanout-top \
-                      hold-classes handoff
+                      hold-classes eco-gds eco-signoff-top eco-flat-timing eco-scan-top eco-slvt \
+                      eco-fanout-top eco-figures eco-hold-classes eco-tile-gds eco-handoff
 
 .PHONY: signoff signoff-tile signoff-top
 
