@@ -232,3 +232,9 @@ $(ECO_TOP_VIEWS) &: $(ECO_TOP)/views.stamp
 	cat $(ECO_TOP)/views/latency_ss.rpt $(ECO_TOP)/views/latency_ff.rpt
 
 include eco/eco_checks.mk
+
+# PICTURE OF THE ECO'D TOP
+$(ECO_TOP)/final.png: $(ECO_TOP)/final.odb flow/top_layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_TOP)/final.def LAYOUT_IMAGE=$@ LAYOUT_SIGNALS=1 \
+	  openroad -threads 4 -no_splash -exit flow/top_layout_image.tcl > $(ECO_TOP)/logs/final_image.log 2>&1
+

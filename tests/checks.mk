@@ -324,13 +324,14 @@ signoff:
 # and is then scaled down.
 .PHONY: doc-images
 
-doc-images: $(TOP)/place.png $(TOP)/congestion.png $(TILE)/place.png $(TOP)/final.png $(TILE)/final.png
+doc-images: $(TOP)/place.png $(TOP)/congestion.png $(TILE)/place.png $(TOP)/final.png $(TILE)/final.png $(ECO_TOP)/final.png
 	mkdir -p doc/images
 	convert $(TOP)/final.png -resize 1000x doc/images/capella_ssd_route.png
 	convert $(TOP)/place.png -resize 800x doc/images/capella_ssd_place.png
 	convert $(TOP)/congestion.png -resize 800x doc/images/capella_ssd_congestion.png
 	convert $(TILE)/place.png -resize 500x doc/images/ssd_tile_place.png
 	convert $(TILE)/final.png -resize 500x doc/images/ssd_tile_route.png
+	convert $(ECO_TOP)/final.png -resize 1000x doc/images/capella_ssd_eco_route.png
 
 # OUTLINE AT FREEZE
 # Each level's floorplan stage sizes its die from the synthesized netlist's
