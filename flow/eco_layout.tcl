@@ -347,10 +347,12 @@ lap clock
 # BUFFERED INPUTS
 # The netlist update joins a new cell's input to any net that carries its
 # signal, which for the core reset was a branch of its buffer tree 170 um
-# away, across the south band channel. Each input of a new cell that lies on
-# such a tree moves to the nearest net of the same tree and the same sense,
-# one that a cell of the starting point reads. Clock pins are left to the
-# step above.
+# away, across the south band channel, and for three APB address bits the
+# port's own net ahead of its input buffer, which sign-off fails (run
+# eco_result_stalls, I). Each input of a new cell that lies on such a tree
+# moves to the nearest net of the same tree and the same sense, one that a
+# cell of the starting point reads and that is not a port's net. Clock pins
+# are left to the step above.
 proc is_buffer {inst} {
   regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
@@ -424,9 +426,11 @@ foreach inst $added {
         || [[$iterm getMTerm] getName] in {CLK GCLK}} {
       continue
     }
-    # A net that no buffer drives counts as a tree only where it is large.
+    # A net that no buffer drives counts as a tree only where it is large or
+    # comes from an input port, whose buffer the new cell must read behind.
     lassign [tree_root $net] root inverted
-    if {$root eq $net && [llength [$net getITerms]] < $top_eco_net_pins} {
+    set from_port [expr {[llength [$root getBTerms]] > 0}]
+    if {$root eq $net && !$from_port && [llength [$net getITerms]] < $top_eco_net_pins} {
       continue
     }
     if {![dict exists $trees [$root getName]]} {
@@ -441,7 +445,7 @@ foreach inst $added {
     set best_distance 1e18
     foreach entry $tree {
       lassign $entry candidate sense readers
-      if {$sense != $inverted} {
+      if {$sense != $inverted || ($from_port && $candidate eq $root)} {
         continue
       }
       foreach point $readers {
