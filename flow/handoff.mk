@@ -48,24 +48,29 @@ $(TOP_VIEWS) &: $(TOP)/views.stamp
 # manifest and a list of sha256 sums. It is gathered afresh on every call.
 # HANDOFF_RUN and HANDOFF_TILE_RUN name the layout runs (runs/runs.csv) of
 # the databases in the set, for its manifest.
+# HANDOFF_TOP names the top's build folder and HANDOFF_TOP_SIGNOFF its
+# sign-off run, whose parasitics go into the set.
 HANDOFF := build/handoff
 HANDOFF_CHECK := $(HANDOFF).check
 HANDOFF_RUN ?= top_grid run E4
 HANDOFF_TILE_RUN ?= tile_signoff
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_TOP_SIGNOFF ?= build/signoff/capella_ssd
+HANDOFF_TOP_VIEWS = $(HANDOFF_TOP)/views/capella_ssd.lef $(HANDOFF_TOP)/views/capella_ssd_ss.lib $(HANDOFF_TOP)/views/capella_ssd_ff.lib
 HANDOFF_LEVELS := ssd_tile capella_ssd
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss ff
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF)
 
 # The parasitics are those that sign-off extracted at each of its corners.
-SIGNOFF_PARASITICS = $(sort $(wildcard build/signoff/$(1)/parasitics/*.spef))
+SIGNOFF_PARASITICS = $(sort $(wildcard $(1)/parasitics/*.spef))
 
 .PHONY: handoff-sdc handoff-sdc-check
 
-# $(call handoff_parasitics,LEVEL,RUN)
+# $(call handoff_parasitics,LEVEL,RUN,SIGN-OFF FOLDER)
 define handoff_parasitics
-	test -n "$(call SIGNOFF_PARASITICS,$(1))" || { echo "no sign-off parasitics of $(1)"; exit 1; }
-	for spef in $(call SIGNOFF_PARASITICS,$(1)); do \
+	test -n "$(call SIGNOFF_PARASITICS,$(3))" || { echo "no sign-off parasitics of $(1) in $(3)"; exit 1; }
+	for spef in $(call SIGNOFF_PARASITICS,$(3)); do \
 	  corner=$$(basename $$spef .spef); \
 	  cp $$spef $(HANDOFF)/$(1)_$${corner,,}.spef; \
 	  echo "$(1)_$${corner,,}.spef|signoff-$(if $(filter ssd_tile,$(1)),tile,top)|$(2)|$$spef" >> $(HANDOFF_CHECK)/manifest; \
@@ -135,7 +140,7 @@ define handoff_copy
 	echo "$(2)|$(3)|$(4)|$(1)" >> $(HANDOFF_CHECK)/manifest
 endef
 
-handoff: $(TOP)/final.gds $(TOP_VIEWS) | build/.exists
+handoff: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP_VIEWS) | build/.exists
 	rm -rf $(HANDOFF) $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF) $(HANDOFF_CHECK)
 	$(call handoff_copy,$(TILE_GDS),ssd_tile.gds,tile-gds,$(HANDOFF_TILE_RUN))
@@ -143,13 +148,13 @@ handoff: $(TOP)/final.gds $(TOP_VIEWS) | build/.exists
 	$(call handoff_copy,$(TILE_LIB),ssd_tile_ss.lib,tile-views,$(HANDOFF_TILE_RUN))
 	$(call handoff_copy,$(TOP_FF_TILE_LIB),ssd_tile_ff.lib,tile-views,$(HANDOFF_TILE_RUN))
 	$(call handoff_copy,$(TILE)/final.v,ssd_tile.v,tile-route,$(HANDOFF_TILE_RUN))
-	$(call handoff_parasitics,ssd_tile,$(HANDOFF_TILE_RUN))
-	$(call handoff_copy,$(TOP)/final.gds,capella_ssd.gds,top-gds,$(HANDOFF_RUN))
-	$(call handoff_copy,$(TOP)/views/capella_ssd.lef,capella_ssd.lef,top-views,$(HANDOFF_RUN))
-	$(call handoff_copy,$(TOP)/views/capella_ssd_ss.lib,capella_ssd_ss.lib,top-views,$(HANDOFF_RUN))
-	$(call handoff_copy,$(TOP)/views/capella_ssd_ff.lib,capella_ssd_ff.lib,top-views,$(HANDOFF_RUN))
-	$(call handoff_copy,$(TOP)/final.v,capella_ssd.v,top-route,$(HANDOFF_RUN))
-	$(call handoff_parasitics,capella_ssd,$(HANDOFF_RUN))
+	$(call handoff_parasitics,ssd_tile,$(HANDOFF_TILE_RUN),build/signoff/ssd_tile)
+	$(call handoff_copy,$(HANDOFF_TOP)/final.gds,capella_ssd.gds,top-gds,$(HANDOFF_RUN))
+	$(call handoff_copy,$(HANDOFF_TOP)/views/capella_ssd.lef,capella_ssd.lef,top-views,$(HANDOFF_RUN))
+	$(call handoff_copy,$(HANDOFF_TOP)/views/capella_ssd_ss.lib,capella_ssd_ss.lib,top-views,$(HANDOFF_RUN))
+	$(call handoff_copy,$(HANDOFF_TOP)/views/capella_ssd_ff.lib,capella_ssd_ff.lib,top-views,$(HANDOFF_RUN))
+	$(call handoff_copy,$(HANDOFF_TOP)/final.v,capella_ssd.v,top-route,$(HANDOFF_RUN))
+	$(call handoff_parasitics,capella_ssd,$(HANDOFF_RUN),$(HANDOFF_TOP_SIGNOFF))
 	$(handoff_sdc)
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  run="$(HANDOFF_RUN)"; test $$level = ssd_tile && run="$(HANDOFF_TILE_RUN)"; \

@@ -73,3 +73,5 @@ top_margin,2026-12-23,capella_ssd,signoff,22.6,0.0,4.1,,0,14967,100578,run 6: ma
 ci_groups,2026-12-23,capella_ssd,test,,,,,,,,CI on a clean checkout of ae0bc5f with an empty HOME: 27 of 27 passed in 1667 s beside the top's release run; top flow 1364 s
 top_margin,2026-12-23,capella_ssd,release,22.6,,4.1,,0,14967,,release run on run 6's build: SIGNOFF FAIL on the rtl check's tool: row alone; 29 checks passed; record 16 of 16 equal
 top_margin,2026-12-23,ssd_tile,release,46.3,,8.0,,0,4865,,release run on run 6's build: SIGNOFF PASS with 28 checks; record 15 of 15 equal
+eco_result_stalls,2026-12-23,capella_ssd,eco,4.8,0.0,5.1,,0,,,run J: functional ECO of release 1.1 on run 6's routed top; 460 cells added, 41 removed, 717 nets routed by the stage
+eco_result_stalls,2026-12-23,capella_ssd,signoff,21.4,0.0,4.1,,0,15029,100997,run J: whole sign-off of the ECO'd top; SIGNOFF OPEN on the rtl check's tool: row alone; 29 passed; frozen and ECO goals met; nets_rerouted 1208 of 1250

@@ -13,6 +13,20 @@ capella_ssd,setup_slack_ns,0.022553
 capella_ssd,synth_cells,67398
 capella_ssd,timed_endpoints,108202
 capella_ssd,wire_length_um,2.31658e+06
+capella_ssd_eco,bench_segment_cycles,33895
+capella_ssd_eco,cell_area_um2,15029.4
+capella_ssd_eco,core_area_um2,150474
+capella_ssd_eco,die_area_um2,150474
+capella_ssd_eco,excepted_endpoints,472
+capella_ssd_eco,exceptions,14
+capella_ssd_eco,hold_slack_ns,0.004134
+capella_ssd_eco,max_delays_ns,11.452
+capella_ssd_eco,period_ns,0.952
+capella_ssd_eco,power_mw,184.189
+capella_ssd_eco,setup_slack_ns,0.021365
+capella_ssd_eco,synth_cells,67735
+capella_ssd_eco,timed_endpoints,108592
+capella_ssd_eco,wire_length_um,2.32294e+06
 ssd_tile,bench_segment_cycles,33895
 ssd_tile,cell_area_um2,4865.43
 ssd_tile,core_area_um2,6604.81
