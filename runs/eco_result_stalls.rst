@@ -185,7 +185,9 @@ top cells, fill left out   100,578               100,997
 hold cells                 4,100                 4,103
 =========================  ====================  ====================  =========
 
-The project's checks on run J's layout: the scan flush of all twenty chains
+Flat timing of run J's top with its eight tiles (``make eco-flat-timing``):
+setup +23.6 ps at SS and hold +4.2 ps at FF in functional mode, shift met
+(1.0.1: +23.7 and +4.2 ps). The project's checks on run J's layout: the scan flush of all twenty chains
 passed (chain 16 now 7,766 flops, 17 7,703, 19 150), the SLVT share is 0%,
 no register drives more than two tiles, the top's utilization is 64.2%, and
 the tile's GDS is that of 1.0.1 byte for byte (``make eco-tile-gds``).

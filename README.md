@@ -26,6 +26,45 @@ Records of the runs that decided something are in [runs/](runs), with the
 run table `runs/runs.csv` and the sign-off command's own record of its main
 figures, `runs/signoff.csv`.
 
+## Release 1.1
+
+Release 1.1 adds one register, RESULT_STALLS at APB address 0x018 (the
+`clk` cycles since the last core reset in which the result stream was held
+by its sink), and ID 0x53534402. It is a functional ECO on the routed top
+of release 1.0.1: the RTL and testbench changes are patches in
+`eco/result_stalls/` that the build applies to copies of the locked `rtl/`
+and `tb/`, and `make eco-layout` applies the change to 1.0.1's routed
+database (run record "Functional ECO of release 1.1", run J). Ports, pins,
+outline, tiles, SRAMs, the arithmetic, throughput and latency are those of
+1.0.1, and `make` still builds the 1.0.1 database as released. The plan
+and the interface note describe 1.1 and list what differs from 1.0.1.
+
+![Routed top of release 1.1](doc/images/capella_ssd_eco_route.png)
+
+* The ECO adds 460 cells (97 flops, a clock gate, the counter, the
+  snapshot and copy loads and the read multiplexer, repair and 3 hold
+  cells), removes 41 gates of the old read multiplexer, and moves or
+  resizes no other cell. Sign-off counts 1,208 nets routed again. The
+  stalled beat is registered by the result stream and counted by the APB
+  registers, since the south band channel has no room for the count's 32
+  bits.
+* The patched testbench passes its 10 runs, and all 13 mutants of the new
+  logic and the released RTL are caught (`make eco-bench`,
+  `make eco-mutants`).
+* Whole sign-off of the ECO'd top (`signoff/capella_ssd_eco.toml`):
+  **SIGNOFF OPEN**, 29 checks passed, open on the rtl check's `tool:` row
+  alone, as for 1.0.1. The `[frozen]` table against the 1.0.1 database and
+  the ECO size goals passed. Setup +21.4 ps at SS, hold +4.1 ps at FF,
+  drop 1.61%, 184.19 mW. Flat timing with the eight tiles: setup +23.6 ps
+  at SS and hold +4.2 ps at FF in functional mode (`make eco-flat-timing`).
+  The tile's GDS is that of 1.0.1 byte for byte.
+* **Not done in 1.1:** the release run (`--release`) of the ECO'd top and a
+  whole `make signoff` from a clean checkout with the ECO in it were not
+  run. A clean checkout rebuilt the 1.0.1 top and the ECO'd top with the
+  same DEFs as the signed-off build. The ECO'd top is therefore not signed
+  off, and 1.1's hand-off set comes from `make eco-handoff` on that build,
+  which passed its SDC checks.
+
 ## Release 1.0.1
 
 This is release 1.0.1 of Capella-SSD, made at commit 45d664c (the commits
@@ -86,9 +125,8 @@ targets passed in 7,002 s (1 h 57 min).
   run lets nothing stand open. The other 29 checks passed, and all 16
   figures equal run 6's record.
 
-The directory `eco/` holds the patches of the next release's result-stall
-register, with `make eco-bench`, `make eco-mutants` and `make eco-doc`.
-They are not part of this release's layout.
+Release 1.1's result-stall register is built on this release's layout by
+the ECO in `eco/`.
 
 ## Status
 
@@ -209,7 +247,10 @@ Other targets:
 | `make slvt`, `make fanout-top` | SLVT share at both levels, tile fanout of top registers |
 | `make hold-classes` | the routed top's hold cells by path class at FF |
 | `make bench-stream`, `make gate-check` | the stream bench's runs `headroom` and `row_maximum`; the clock gate check over the top-level testbench's runs |
-| `make eco-bench`, `make eco-mutants`, `make eco-doc` | the next release's patched bench on the patched RTL, its mutants of the new logic, and the patched documents |
+| `make eco-bench`, `make eco-mutants` | release 1.1's patched bench on the patched RTL and its mutants of the new logic |
+| `make eco-layout`, `make eco-gds`, `make eco-views` | release 1.1's ECO on the routed 1.0.1 top, its GDS and views |
+| `make eco-signoff-top`, `make eco-handoff` | whole sign-off of the ECO'd top; the 1.1 hand-off set |
+| `make eco-scan-top`, `make eco-flat-timing`, `make eco-hold-classes`, `make eco-slvt`, `make eco-fanout-top`, `make eco-figures`, `make eco-tile-gds` | the project's checks on the ECO'd top |
 | `make scan-tile`, `make scan-top` | scan flush of every chain in the routed netlists |
 | `make latency`, `make latency-lanes4`, `make xcheck` | latency testbench; four-state run from both resets |
 | `make tile-equiv`, `make top-equiv` | equivalence of the routed netlists against the RTL |
