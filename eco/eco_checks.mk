@@ -101,7 +101,7 @@ eco-signoff-top: $(ECO_TOP)/final.gds $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done
 # HAND-OFF OF RELEASE 1.1
 # The set of the tile and the ECO'd top, with the parasitics of the ECO's
 # sign-off run.
-ECO_HANDOFF_RUN ?= eco_result_stalls I
+ECO_HANDOFF_RUN ?= eco_result_stalls J
 
 eco-handoff: | build/.exists
 	$(MAKE) $(ECO_CHECK_FLAGS) handoff HANDOFF_TOP=$(ECO_TOP) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF_TOP) \
