@@ -231,20 +231,20 @@ domain runs.
 ================  ==========================================  ==========================================
 reset             while low                                   after release
 ================  ==========================================  ==========================================
-``rst_n``         ``op_tready`` and ``res_tvalid`` are low    the first operand beat is accepted 6
-                  from the second ``clk`` edge. A segment in  ``clk`` cycles after ``rst_n`` rises.
-                  flight is lost, and results already sent    Beats are then dropped until one with
-                  stay valid. APB answers every access, and   ``op_tuser[16]``.
+``rst_n``         ``op_tready`` and ``res_tvalid`` are low    the first operand beat can be accepted
+                  from the second ``clk`` edge. A segment in  at the sixth rising edge of ``clk``
+                  flight is lost, and results already sent    after ``rst_n`` rises. Beats are then
+                  stay valid. APB answers every access, and   dropped until one with ``op_tuser[16]``.
                   ``STATUS.core_in_reset`` reads 1.
 ``apb_rst_n``     no APB transfer completes. The core runs    the first transfer completes at the
                   on, and a segment in flight completes.      third rising ``apb_clk`` edge.
                                                               ``CONTROL`` reads its reset value 1.
 ================  ==========================================  ==========================================
 
-The 6 cycles are the reset synchronizer and the reset pipeline to the
-tiles. In the top's last whole sign-off run the testbench measured 6 at
-both of its core resets, and an APB read held across the APB reset
-completed 3 cycles after the release.
+The six edges are the reset synchronizer and the reset pipeline to the
+tiles. In the top's last whole sign-off run the testbench saw ``op_tready``
+high at the sixth edge after both of its core resets, and an APB read held
+across the APB reset completed 3 cycles after the release.
 
 Sign-off figures
 ----------------

@@ -103,9 +103,9 @@ Framing rules:
 
 * from the cycle in which the core reset acts until every tile has left reset,
 * while CONTROL.enable is low and the ingress is waiting for a segment start,
-* after the last beat of a segment until the engine has made its last SRAM
-  read of that segment, so that the next segment's writes never overwrite
-  rows still to be read.
+* after the beat with ``op_tlast`` that ends a segment, for at least 33
+  cycles and until the engine has made its last SRAM read of that segment,
+  so that the next segment's writes never overwrite rows still to be read.
 
 Prescale takes one beat a cycle with no back-pressure. The SRAM write
 holding registers cannot overflow at that rate, because a read occupies a B
@@ -124,7 +124,10 @@ low for any time. The engine then stops between groups and no row is lost.
 
 Rows are produced in groups of eight (rows 8g to 8g+7). Group g of a segment
 can only be sent after the operand tokens up to row 8g+7 (or L-1) have been
-accepted.
+accepted. The last beat of row 8g+7 is sent only once the last beat of token
+8g+8 or a beat with ``op_tlast`` has been accepted, because ``res_tlast``
+depends on whether that row ends the segment. The last beat of row 255 is
+sent only once ``op_tlast`` has been accepted.
 
 APB registers
 -------------
@@ -139,7 +142,8 @@ address gives ``apb_pslverr`` high and read data 0, and a write to it
 changes nothing. Writes to read-only fields are
 ignored without an error. ``apb_paddr[1:0]`` are ignored. Bits not listed
 read 0 and ignore writes. A transfer whose setup phase falls in the APB reset
-completes normally after the release.
+completes normally after the release, and a read returns the registers,
+core_in_reset included, as they stand in the cycle before it completes.
 
 =======  =============  ======  ===========  =====================================
 address  name           access  reset        fields
@@ -152,7 +156,9 @@ address  name           access  reset        fields
                                              clear); [8] core_in_reset (RO, live);
                                              [9] busy (RO): a segment has started
                                              and its last result beat has not
-                                             been accepted
+                                             been accepted (a segment with no
+                                             complete token counts until its
+                                             ``op_tlast``)
 0x00C    SEGMENTS       RO      0            segments whose last result beat was
                                              accepted since the last core reset,
                                              modulo 2^32
@@ -169,29 +175,36 @@ address  name           access  reset        fields
 
 Sticky flags:
 
-* operand_special: a C, B or X element of an accepted token was Inf or NaN.
-  That element is taken as zero.
-* decay_special: a log-decay was Inf or NaN. It is taken as zero.
+* operand_special: a C, B or X element of a complete token of a segment
+  (one of its L tokens) was Inf or NaN. That element is taken as zero.
+* decay_special: the log-decay of such a token was Inf or NaN. It is taken
+  as zero.
 * overlength and protocol_error: see "Operand stream".
+
+Both special flags are recorded at the token's last beat.
 
 CONTROL.enable crosses to the core as a synchronized level. The core samples
 it only while waiting for a segment start, so a segment in flight always
-completes.
+completes. While the ingress waits for a segment start, ``op_tready``
+follows a write within four ``clk`` cycles of its completion, unless
+another case under "Operand stream" holds it low.
 
 STATUS, SEGMENTS, DROPPED, LAST_LENGTH and RESULT_STALLS are APB-side copies
 of core state. The core sends a new snapshot through a request and
 acknowledge handshake, and each snapshot carries all five and is applied
-whole. A copy can lag the core by up to 150 ns (15 ``apb_clk`` cycles),
-except right after an APB reset. Events from the core set the sticky flags
-when their snapshot arrives. STATUS bit 8 is not a copy and shows the core
-reset from the APB reset on.
+whole. A copy can lag the port event that changes it (the accepted beat,
+the accepted last result beat or the stalled cycle) by up to 15 ``apb_clk``
+cycles (150 ns at 10 ns), except right after an APB reset. Events from the
+core set the sticky flags when their snapshot arrives. STATUS bit 8 is not a
+copy and shows the core reset from the APB reset on.
 
 After an APB reset the copies hold their reset values until the first
-snapshot arrives, which is never before the sixth rising edge of ``apb_clk``
-after the release, so the first transfer after the release reads them. That
-first snapshot may have been taken by the core as the APB reset began,
-because the core cannot complete a handshake during the reset. The next
-snapshot follows within 150 ns and is current again.
+snapshot arrives at the sixth or seventh rising edge of ``apb_clk`` after
+the release (later while core_in_reset reads 1), so the first transfer
+after the release reads them. That first snapshot may have been taken by
+the core as the APB reset began, because the core cannot complete a
+handshake during the reset. The next snapshot follows within 15
+``apb_clk`` cycles and is current again.
 
 An event that the core records in the last 100 ns before a core reset, or in
 the 100 ns before or during an APB reset, may be lost. Events are never
@@ -202,7 +215,7 @@ more ``apb_clk`` cycles after the core reset acts, and it stays 1 until 64
 ``clk`` cycles and up to three ``apb_clk`` cycles after the core reset is
 released, so a core reset of one ``clk`` cycle is always seen. While it is
 high the APB side keeps its copies unchanged and answers every access. The
-scheme assumes an ``apb_clk`` period of at most 14 ns.
+scheme assumes an ``apb_clk`` period from 5 to 14 ns.
 
 Collisions and their outcome
 ----------------------------
@@ -234,8 +247,8 @@ APB reset while a segment is in flight             the segment completes; CONTRO
 First snapshot after an APB reset                  it can hold the core's state from when
                                                    the APB reset began, since the core
                                                    cannot finish its handshake while APB
-                                                   is in reset; the next snapshot, about
-                                                   40 ns later, is current
+                                                   is in reset; the next snapshot is
+                                                   current
 Core reset while APB reads STATUS                  the read completes at once with the
                                                    last snapshot; core_in_reset reads 1
                                                    in reads that start three or more
@@ -267,8 +280,8 @@ A reset of one domain alone leaves the other domain running.
   first ``clk``
   edge after ``rst_n`` falls may still complete. ``op_tready`` and
   ``res_tvalid`` are low from the second edge until the release. The first
-  beat can be accepted 6 ``clk`` cycles after ``rst_n`` rises (the
-  synchronizer and the reset pipeline to the tiles).
+  beat can be accepted at the sixth rising edge of ``clk`` after ``rst_n``
+  rises (the synchronizer and the reset pipeline to the tiles).
 * APB reset: every APB register returns to its reset value. No APB transfer
   completes while ``apb_rst_n`` is low.
 

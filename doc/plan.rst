@@ -237,14 +237,17 @@ C load
 
 Segment boundary
    The next segment's SRAM writes start only after the last group's last
-   SRAM reads. The ingress holds ``op_tready`` low from the beat after
-   ``op_tlast`` until then.
+   SRAM reads. After the beat with ``op_tlast`` that ends a segment, the
+   ingress holds ``op_tready`` low for at least 33 cycles and until the
+   engine has made its last SRAM read of that segment.
 
 Throughput
-   Group g takes 8 min(8g+8, L) cycles, so a 256-token segment takes 33,792
-   cycles of broadcast plus the first eight tokens' load and the pipeline.
-   The goal is at most 34,500 cycles from one segment's first accepted beat
-   to the next segment's, with the source and sink never stalling.
+   Group g takes ``SLICES`` min(8g+8, L) cycles (``SLICES`` is 8 at
+   LANES = 8 and 16 at LANES = 4), so a 256-token segment takes 33,792
+   cycles of broadcast at LANES = 8 and 67,584 at LANES = 4, plus the first
+   eight tokens' load and the pipeline. The goal is at most 34,500 cycles
+   at LANES = 8 and 69,000 at LANES = 4, from one segment's first accepted
+   beat to the next segment's, with the source and sink never stalling.
 
 Tile interface
 --------------
