@@ -1,25 +1,54 @@
 # ECO SOURCES
-# The released rtl/ and tb/ stay as they are. Each ECO build reads a copy
-# under build/eco/src with the ECO's patches applied.
-ECO_SRC := build/eco/src
-ECO_RTL_PATCH := eco/result_stalls/rtl.patch
-ECO_TB_PATCH := eco/result_stalls/tb.patch
+# Each release after 1.0.1 is an ECO on the routed top of the release before
+# it: result_stalls (1.1) on 1.0.1's top and busy_count (1.2) on 1.1's. ECO
+# names the one that a make builds, by default the last. The released rtl/
+# and tb/ stay as they are, and each ECO's build reads a copy with the
+# patches of every ECO up to its own applied in order.
+ECOS := result_stalls busy_count
+ECO ?= busy_count
+
+ifeq ($(ECO),result_stalls)
+ECO_DIR := build/eco
+ECO_BASE := $(TOP)
+ECO_CONFIG := capella_ssd_eco
+ECO_CHAIN := result_stalls
+ECO_HANDOFF_RUN := eco_result_stalls J
+else ifeq ($(ECO),busy_count)
+ECO_DIR := build/eco_busy_count
+ECO_BASE := build/eco/capella_ssd
+ECO_CONFIG := capella_ssd_busy
+ECO_CHAIN := result_stalls busy_count
+ECO_HANDOFF_RUN := eco_busy_count A
+else
+$(error ECO is $(ECO), and must be one of $(ECOS))
+endif
+
+ECO_PREVIOUS := $(filter-out $(ECO),$(ECO_CHAIN))
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL_PATCHES := $(ECO_CHAIN:%=eco/%/rtl.patch)
+ECO_TB_PATCHES := $(ECO_CHAIN:%=eco/%/tb.patch)
+ECO_SETTINGS := eco/$(ECO)/layout.tcl
+
+export ECO_SETTINGS
 
 .PHONY: eco-rtl eco-tb
 
 # A patch must apply exactly, with no fuzz, offset, reversed hunk or missing
 # file, because a hunk that lands elsewhere in a locked file would still build.
 # The tree is patched in a work folder and moved into place only when clean.
-# $(call eco_apply,TREE,PATCH)
+# $(call eco_apply,TREE,PATCHES,FOLDER)
 define eco_apply
-	rm -rf $@ $(ECO_SRC)/$(1) $(ECO_SRC)/$(1).work
-	mkdir -p $(ECO_SRC)/$(1).work
-	cp -R $(1) $(ECO_SRC)/$(1).work/
-	patch -d $(ECO_SRC)/$(1).work -p1 -F0 --batch --forward --no-backup-if-mismatch -r - \
-	  < $(2) > $(ECO_SRC)/$(1).patch.log 2>&1 || { cat $(ECO_SRC)/$(1).patch.log; exit 1; }
-	if grep -E -i 'offset|fuzz' $(ECO_SRC)/$(1).patch.log; then exit 1; fi
-	mv $(ECO_SRC)/$(1).work/$(1) $(ECO_SRC)/$(1)
-	rmdir $(ECO_SRC)/$(1).work
+	rm -rf $@ $(3)/$(1) $(3)/$(1).work
+	mkdir -p $(3)/$(1).work
+	cp -R $(1) $(3)/$(1).work/
+	for patch in $(2); do \
+	  patch -d $(3)/$(1).work -p1 -F0 --batch --forward --no-backup-if-mismatch -r - \
+	    < $$patch > $(3)/$(1).patch.log 2>&1 || { cat $(3)/$(1).patch.log; exit 1; }; \
+	  if grep -E -i 'offset|fuzz' $(3)/$(1).patch.log; then exit 1; fi; \
+	  echo "$$patch applied to $(1)"; \
+	done
+	mv $(3)/$(1).work/$(1) $(3)/$(1)
+	rmdir $(3)/$(1).work
 	touch $@
 endef
 
@@ -27,41 +56,40 @@ endef
 eco-rtl: $(ECO_SRC)/rtl.done
 
 $(ECO_SRC)/rtl.stamp: FORCE | build/.exists
-	$(call stamp,$(sort $(shell find rtl -type f)) $(ECO_RTL_PATCH) eco/eco.mk,)
+	$(call stamp,$(sort $(shell find rtl -type f)) $(ECO_RTL_PATCHES) eco/eco.mk,$(ECO_RTL_PATCHES))
 
 $(ECO_SRC)/rtl.done: $(ECO_SRC)/rtl.stamp
-	$(call eco_apply,rtl,$(ECO_RTL_PATCH))
+	$(call eco_apply,rtl,$(ECO_RTL_PATCHES),$(ECO_SRC))
 
 $(ECO_SRC)/rtl/%: $(ECO_SRC)/rtl.done ;
 
 # TESTBENCH
 # The bench copy exists only once its patch does, so that nothing runs the
 # released bench against the changed RTL by mistake.
-ifneq ($(wildcard $(ECO_TB_PATCH)),)
+ifeq ($(wildcard $(ECO_TB_PATCHES)),$(ECO_TB_PATCHES))
 eco-tb: $(ECO_SRC)/tb.done
 
 $(ECO_SRC)/tb.stamp: FORCE | build/.exists
-	$(call stamp,$(sort $(shell find tb -type f)) $(ECO_TB_PATCH) eco/eco.mk,)
+	$(call stamp,$(sort $(shell find tb -type f)) $(ECO_TB_PATCHES) eco/eco.mk,$(ECO_TB_PATCHES))
 
 $(ECO_SRC)/tb.done: $(ECO_SRC)/tb.stamp
-	$(call eco_apply,tb,$(ECO_TB_PATCH))
+	$(call eco_apply,tb,$(ECO_TB_PATCHES),$(ECO_SRC))
 
 $(ECO_SRC)/tb/%: $(ECO_SRC)/tb.done ;
 else
 eco-tb:
-	@echo "$(ECO_TB_PATCH) is missing, so there is no patched testbench"; exit 1
+	@echo "$(filter-out $(wildcard $(ECO_TB_PATCHES)),$(ECO_TB_PATCHES)) missing, so there is no patched testbench"; exit 1
 endif
 
 # PATCHED BENCH
-# The released runs and one of RESULT_STALLS on the core reset vectors. A run
-# passes as the sign-off bench judges it: the simulator exits 0, the last
-# line is BENCH PASS and no line reports a failure. A run that hangs past
-# ECO_RUN_SECONDS fails.
-ECO_BENCH := build/eco/bench
-ECO_BENCH_RUNS := test=workload,seed=1 test=lengths,seed=2 test=stalls,seed=3 \
-                  test=core_reset,seed=4 test=apb_reset,seed=5 test=errors,seed=6 \
-                  test=numerics,seed=7 test=stalls,seed=11 test=tail,seed=12 \
-                  test=result_stalls,case=core_reset,seed=13
+# The runs that the ECO's design file gives the sign-off bench: the released
+# runs and those that each ECO adds. A run passes as the sign-off bench
+# judges it: the simulator exits 0, the last line is BENCH PASS and no line
+# reports a failure. A run that hangs past ECO_RUN_SECONDS fails.
+ECO_BENCH := $(ECO_DIR)/bench
+ECO_BENCH_RUNS := $(shell python3 -c 'import json; \
+  print(" ".join(",".join(word.lstrip("+") for word in run.split()) \
+  for run in json.load(open("designs/$(ECO_CONFIG).json"))["bench"]["plusargs"]))')
 ECO_RUN_SECONDS := 300
 ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/capella_ssd.json"))["files"]))')
 ECO_MODELS = $(ECO_SRC)/tb/models/ICGx1_ASAP7_75t_L.sv $(ECO_SRC)/tb/models/fakeram7_256x256.sv
@@ -94,14 +122,14 @@ eco-bench: $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done
 	! grep -v ': BENCH PASS$$' $(ECO_BENCH)/runs.txt > /dev/null
 
 # MUTANTS OF THE NEW LOGIC
-# Each mutant that mutants.txt lists changes the patched RTL by the patch of
-# its name in mutants/, and is caught when a run of the patched bench fails or
-# hangs. The released RTL must be caught too. A survivor fails the target
+# Each mutant that the ECO's mutants.txt lists changes the patched RTL by the
+# patch of its name in mutants/, and is caught when a run of the patched
+# bench fails or hangs. The RTL of the release before must be caught too. A survivor fails the target
 # unless it is listed as a miss, and a listed miss that is caught fails it
 # until the listing goes. Only one simulation runs at a time, because each
 # takes the simulator's four threads.
-ECO_MUTANTS := build/eco/mutants
-ECO_MUTANT_LIST := eco/result_stalls/mutants.txt
+ECO_MUTANTS := $(ECO_DIR)/mutants
+ECO_MUTANT_LIST := eco/$(ECO)/mutants.txt
 ECO_MUTANT_NAMES := $(shell awk 'NF && $$1 !~ /^\#/ && $$1 != "miss" {print $$1}' $(ECO_MUTANT_LIST))
 ECO_MUTANT_MISSES := $(shell awk '$$1 == "miss" {print $$2}' $(ECO_MUTANT_LIST))
 ECO_VERDICTS := $(ECO_MUTANTS)/released.verdict $(ECO_MUTANT_NAMES:%=$(ECO_MUTANTS)/%.verdict)
@@ -116,11 +144,17 @@ define eco_verdict
 	fi > $@
 endef
 
-$(ECO_MUTANTS)/released.verdict: $(sort $(shell find rtl -type f)) $(ECO_SRC)/tb.done eco/eco.mk
-	$(call eco_bench_runs,rtl,$(ECO_MUTANTS)/released/bench)
+$(ECO_MUTANTS)/previous.stamp: FORCE | build/.exists
+	$(call stamp,$(sort $(shell find rtl -type f)) $(ECO_PREVIOUS:%=eco/%/rtl.patch) eco/eco.mk,$(ECO_PREVIOUS))
+
+$(ECO_MUTANTS)/previous.done: $(ECO_MUTANTS)/previous.stamp
+	$(call eco_apply,rtl,$(ECO_PREVIOUS:%=eco/%/rtl.patch),$(ECO_MUTANTS)/previous)
+
+$(ECO_MUTANTS)/released.verdict: $(ECO_MUTANTS)/previous.done $(ECO_SRC)/tb.done eco/eco.mk
+	$(call eco_bench_runs,$(ECO_MUTANTS)/previous/rtl,$(ECO_MUTANTS)/released/bench)
 	$(call eco_verdict,released)
 
-$(ECO_MUTANTS)/%.verdict: eco/result_stalls/mutants/%.patch $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done eco/eco.mk
+$(ECO_MUTANTS)/%.verdict: eco/$(ECO)/mutants/%.patch $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done eco/eco.mk
 	rm -rf $(ECO_MUTANTS)/$*
 	mkdir -p $(ECO_MUTANTS)/$*
 	cp -R $(ECO_SRC)/rtl $(ECO_MUTANTS)/$*/
@@ -146,15 +180,20 @@ eco-mutants: eco-bench $(ECO_VERDICTS)
 	exit $$status
 
 # LAYOUT ECO
-# The routed top of the released layout takes the netlist of the patched
-# RTL. The released database is only read, so make still builds it as it was
-# released, and the ECO's results stand in a folder of their own.
-ECO_TOP := build/eco/capella_ssd
-ECO_BASE := $(TOP)
+# The routed top of the release before takes the netlist of the patched RTL.
+# That database is only read, so make still builds it as it was released,
+# and the ECO's results stand in a folder of their own. An ECO on an ECO'd
+# top builds that top first, in a make of its own.
+ECO_TOP := $(ECO_DIR)/capella_ssd
 ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 PNR_ECO_HOOKS := tools/pnr_eco_hooks.tcl
 
 export PNR_ECO_HOOKS
+
+ifneq ($(ECO_PREVIOUS),)
+$(ECO_BASE)/final.odb $(ECO_BASE)/final.spef &: FORCE
+	$(MAKE) --no-print-directory ECO=$(ECO_PREVIOUS) eco-layout
+endif
 
 .PHONY: eco-synth eco-netlist eco-layout eco-gds
 
@@ -190,7 +229,7 @@ $(ECO_TOP)/eco.v: $(ECO_TOP)/netlist.stamp
 # The layout stage: netlist update, placement of the new cells, clock
 # leaves, scan, routing of the changed nets, repair, fill.
 $(ECO_TOP)/layout.stamp: FORCE | $(ECO_TOP)/eco.v $(ECO_BASE)/final.odb
-	$(call stamp,$(ECO_TOP)/eco.v $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/eco_layout.tcl flow/eco_scan.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/top_corners.tcl flow/top_settings.tcl flow/top_repair.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(PNR_TOP_HOOKS) $(PNR_ECO_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call stamp,$(ECO_TOP)/eco.v $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(TOP_FF_TILE_LIB) $(TOP_FUNC_SDC) flow/eco_layout.tcl flow/eco_scan.tcl flow/top_scan_stitch.tcl flow/scan_stitch.tcl flow/top_corners.tcl flow/top_settings.tcl flow/top_repair.tcl flow/timing_report.tcl flow/tile_corner_report.tcl $(ECO_SETTINGS) $(PNR_TOP_HOOKS) $(PNR_ECO_HOOKS) tools/tools.mk,$(FF_LIBS) $(DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/layout.stamp
 	mkdir -p $(ECO_TOP)/reports

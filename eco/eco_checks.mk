@@ -1,10 +1,11 @@
 # CHECKS OF THE ECO'D TOP
 # The project's own checks run on the layout in $(ECO_TOP), with their
-# results under build/eco. Each sub-make takes the flow's databases as old
-# files (-o), so that no check can start the flow of the tile, of the
-# released top or of the ECO, and each layout is read as it stands.
-ECO_SIGNOFF_TOP ?= build/signoff/capella_ssd_eco
-ECO_CHECK_FLAGS = --no-print-directory -o $(TILE)/final.odb -o $(TOP)/final.odb -o $(ECO_TOP)/final.odb
+# results under $(ECO_DIR). Each sub-make takes the flow's databases as old
+# files (-o), so that no check can start the flow of the tile, of a released
+# top or of the ECO, and each layout is read as it stands.
+ECO_SIGNOFF_TOP ?= build/signoff/$(ECO_CONFIG)
+ECO_CHECK_FLAGS = --no-print-directory -o $(TILE)/final.odb -o $(TOP)/final.odb -o $(ECO_BASE)/final.odb \
+                  -o $(ECO_BASE)/final.spef -o $(ECO_TOP)/final.odb
 
 # $(call eco_layout,FILE)
 define eco_layout
@@ -12,15 +13,40 @@ define eco_layout
 endef
 
 .PHONY: eco-scan-top eco-flat-timing eco-hold-classes eco-slvt eco-fanout-top eco-figures \
-        eco-tile-gds eco-signoff-top eco-handoff
+        eco-tile-gds eco-signoff-top eco-handoff eco-function eco-slack eco-early
+
+# CHECKS IN CI
+# Sign-off's function group on the patched RTL and bench, with coverage and
+# mutants; the ECO stage's routed slack and router report against
+# signoff/pending; and sign-off's early run on the ECO'd layout. Each make
+# builds what it reads, so the slack and early checks run the ECO stage and
+# every ECO and flow before it.
+eco-function: $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done
+	signoff run signoff/$(ECO_CONFIG).toml -j 6 --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci_$(ECO_CONFIG)
+
+eco-slack: $(ECO_TOP)/final.odb
+	python3 flow/check_slack.py $(ECO_TOP)/reports/route.wns.rpt $(ECO_CONFIG) --route $(ECO_TOP)/reports/route.rpt
+
+# EQUIVALENCE
+# The top's proofs run on the ECO's folders: its synthesized netlist against
+# the patched RTL, then its routed netlist against the synthesized one.
+ECO_EQUIV := $(ECO_DIR)/equiv
+
+eco-equiv: $(ECO_TOP)/final.odb
+	$(MAKE) $(ECO_CHECK_FLAGS) -o $(ECO_TOP)/synth.v top-equiv TOP=$(ECO_TOP) TOP_EQUIV=$(ECO_EQUIV) \
+	  TOP_RTL="$(ECO_TOP_RTL)"
+
+eco-early: $(ECO_TOP)/final.odb $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done
+	signoff run signoff/$(ECO_CONFIG).toml -j 4 --early $(ECO_TOP)/final.def --out build/signoff/$(ECO_CONFIG).early
 
 # SCAN FLUSH
 # All twenty chains through the ECO'd netlist and its eight tiles. The tile's
 # chains are flushed again into a folder of their own, for the chain table
 # that the top's flush reads. Both netlists are written here under names that
 # no rule of the flow makes, so the sub-make finds them as plain files.
-ECO_SCAN_TOP := build/eco/scan_top
-ECO_SCAN_TILE := build/eco/scan_tile
+ECO_SCAN_TOP := $(ECO_DIR)/scan_top
+ECO_SCAN_TILE := $(ECO_DIR)/scan_tile
 
 eco-scan-top: | build/.exists
 	$(call eco_layout,$(ECO_TOP)/final.odb)
@@ -39,7 +65,7 @@ eco-scan-top: | build/.exists
 # this follows eco-signoff-top.
 eco-flat-timing: | build/.exists
 	$(call eco_layout,$(ECO_TOP)/final.odb)
-	$(MAKE) $(ECO_CHECK_FLAGS) flat-timing TOP_LATEST_DB=$(ECO_TOP)/final.odb FLAT=build/eco/checks_flat \
+	$(MAKE) $(ECO_CHECK_FLAGS) flat-timing TOP_LATEST_DB=$(ECO_TOP)/final.odb FLAT=$(ECO_DIR)/checks_flat \
 	  CHECK_SIGNOFF_TOP=$(ECO_SIGNOFF_TOP) TOP_SPEF_SS=$(ECO_SIGNOFF_TOP)/parasitics/SS.spef \
 	  TOP_SPEF_FF=$(ECO_SIGNOFF_TOP)/parasitics/FF.spef
 
@@ -51,7 +77,7 @@ eco-flat-timing: | build/.exists
 eco-hold-classes: | build/.exists
 	$(call eco_layout,$(ECO_TOP)/final.odb)
 	$(call eco_layout,$(ECO_TOP)/final.spef)
-	$(MAKE) $(ECO_CHECK_FLAGS) hold-classes TOP=$(ECO_TOP) HOLD_CLASSES=build/eco/checks_hold
+	$(MAKE) $(ECO_CHECK_FLAGS) hold-classes TOP=$(ECO_TOP) HOLD_CLASSES=$(ECO_DIR)/checks_hold
 
 # SLVT SHARE, TILE FANOUT AND UTILIZATION
 # The recipes of slvt, fanout-top and figures write to fixed folders of the
@@ -60,22 +86,22 @@ eco-hold-classes: | build/.exists
 # release's.
 eco-slvt: | build/.exists
 	$(call eco_layout,$(ECO_TOP)/final.def)
-	mkdir -p build/eco/checks_slvt
+	mkdir -p $(ECO_DIR)/checks_slvt
 	python3 flow/checks/slvt_share.py --level ssd_tile=$(CHECK_TILE_FINAL) --level capella_ssd=$(ECO_TOP)/final.def \
-	  $(addprefix --lef ,$(CHECK_LEFS)) 2>&1 | tee build/eco/checks_slvt/slvt.log
+	  $(addprefix --lef ,$(CHECK_LEFS)) 2>&1 | tee $(ECO_DIR)/checks_slvt/slvt.log
 
 eco-fanout-top: | build/.exists
 	$(call eco_layout,$(ECO_TOP)/final.def)
-	mkdir -p build/eco/checks_fanout
+	mkdir -p $(ECO_DIR)/checks_fanout
 	python3 flow/checks/tile_fanout.py $(ECO_TOP)/final.def $(addprefix --lef ,$(CHECK_LEFS)) \
-	  $(addprefix --liberty ,$(CHECK_KIND_LIBS)) 2>&1 | tee build/eco/checks_fanout/fanout.log
+	  $(addprefix --liberty ,$(CHECK_KIND_LIBS)) 2>&1 | tee $(ECO_DIR)/checks_fanout/fanout.log
 
 eco-figures: | build/.exists
 	$(call eco_layout,$(ECO_TOP)/final.def)
-	mkdir -p build/eco/checks_figures
+	mkdir -p $(ECO_DIR)/checks_figures
 	python3 flow/checks/utilization.py --tile $(CHECK_TILE_DEF) --top $(ECO_TOP)/final.def \
 	  $(addprefix --lef ,$(CHECK_LEFS)) --tile-target $(TILE_UTILIZATION) 2>&1 \
-	  | tee build/eco/checks_figures/utilization.log
+	  | tee $(ECO_DIR)/checks_figures/utilization.log
 
 # TILE GDS
 # The ECO leaves the tile as released, so its GDS must be that of release
@@ -86,23 +112,21 @@ ECO_TILE_GDS_MD5 := 53c06c295947b5eda6867b5236c58c3c
 
 eco-tile-gds: | build/.exists
 	test -f $(ECO_TILE_GDS) || { echo "no tile GDS at $(ECO_TILE_GDS)"; exit 1; }
-	mkdir -p build/eco/checks_tile_gds
+	mkdir -p $(ECO_DIR)/checks_tile_gds
 	sum=$$(md5sum < $(ECO_TILE_GDS) | cut -d ' ' -f 1); \
 	{ echo "$(ECO_TILE_GDS) MD5 $$sum, release 1.0.1 $(ECO_TILE_GDS_MD5)"; \
 	  if [ "$$sum" = $(ECO_TILE_GDS_MD5) ]; then echo "PASS tile GDS as released"; \
-	  else echo "FAIL tile GDS differs from release 1.0.1"; exit 1; fi; } | tee build/eco/checks_tile_gds/md5.log
+	  else echo "FAIL tile GDS differs from release 1.0.1"; exit 1; fi; } | tee $(ECO_DIR)/checks_tile_gds/md5.log
 
 # SIGN-OFF
 # The design's JSON names the patched copies of the RTL and the bench, so
 # both are made before the run.
 eco-signoff-top: $(ECO_TOP)/final.gds $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done
-	signoff run signoff/capella_ssd_eco.toml -j 8 --record
+	signoff run signoff/$(ECO_CONFIG).toml -j 8 --record
 
-# HAND-OFF OF RELEASE 1.1
+# HAND-OFF
 # The set of the tile and the ECO'd top, with the parasitics of the ECO's
-# sign-off run.
-ECO_HANDOFF_RUN ?= eco_result_stalls J
-
+# sign-off run. ECO_HANDOFF_RUN names the ECO's layout run in runs/runs.csv.
 eco-handoff: | build/.exists
 	$(MAKE) $(ECO_CHECK_FLAGS) handoff HANDOFF_TOP=$(ECO_TOP) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF_TOP) \
 	  HANDOFF_RUN="$(ECO_HANDOFF_RUN)"
