@@ -12,10 +12,10 @@ where C, B and X are 64-element BF16 rows and A is the running sum of the
 per-token log-decay. It is hardened on ASAP7 as two levels: the tile
 ``ssd_tile``, placed eight times, and the top ``capella_ssd``, which holds the
 tiles, twelve ``fakeram7_256x256`` SRAMs and the shared logic. The core clock
-is 1.05 GHz (952 ps) at SS. This note is the specification of release 1.1.
+is 1.05 GHz (952 ps) at SS. This note is the specification of release 1.2.
 The ports, stream formats and registers are in the interface note, and the
-bit-exact reference model is ``model/capella_model.py``. The last section
-lists what differs from 1.0.1.
+bit-exact reference model is ``model/capella_model.py``. The last two
+sections list what releases 1.1 and 1.2 changed.
 
 Data flow
 ---------
@@ -248,6 +248,34 @@ Throughput
    eight tokens' load and the pipeline. The goal is at most 34,500 cycles
    at LANES = 8 and 69,000 at LANES = 4, from one segment's first accepted
    beat to the next segment's, with the source and sink never stalling.
+
+Segments outstanding
+   STATUS.busy is high while the sequencer's count of outstanding segments
+   is not zero. A segment counts from its start beat until its last result
+   beat is accepted, and one with no complete token until its ``op_tlast``.
+   With a slow sink, started segments wait in these places:
+
+   * Ingress and SRAMs. A new segment starts only after the previous one's
+     ``op_tlast``, the 33 closed cycles and its last SRAM read, so at most
+     one segment still has reads to make, and it waits there only while its
+     group 0 is held by the start rule.
+   * Accumulators. A group starts only when the row output buffers are free
+     or ``cv_start`` of the previous group has been sent, so at most one
+     finished group waits for its conversion.
+   * Row output buffers. They hold one group from its ``cv_start`` until the
+     drain has read its last part.
+   * Drain. Beats read from the tiles and not yet accepted take its five
+     credits (four queue entries and the output register). A segment has at
+     least one row of four beats, so the credits hold the last beat of one
+     segment and every beat of the next, two segments. A third would need
+     six beats.
+
+   That makes at most five segments outstanding, one in each place and two
+   in the drain, and one-token segments behind a stalled sink reach it. The
+   count is ``$clog2(5 + 1)`` = 3 bits wide (``MAX_SEGMENTS`` in
+   ``seq_control``). The bound does not depend on LANES or L, and it grows by
+   one for every four more beats of drain credit, so a deeper drain queue
+   needs a wider count.
 
 Tile interface
 --------------
@@ -764,10 +792,11 @@ to a copy of them.
 Ports, the pin map, clocks, tiles, SRAMs, the arithmetic, throughput and
 latency do not change.
 
-ECO size
-~~~~~~~~
+ECO size of 1.1
+~~~~~~~~~~~~~~~
 
-The ECO is made on the routed 1.0.1 top (``make eco-layout``). It adds cells
+The ECO is made on the routed 1.0.1 top (``make ECO=result_stalls
+eco-layout``). It adds cells
 and routes nets again, and moves, resizes or removes no cell of 1.0.1
 except gates that the new read multiplexer replaces. The bounds below are
 derived from the patch and are the targets of the ECO's sign-off
@@ -798,3 +827,50 @@ total, rounded up                                    800
   the new logic taps (16), 1,227, rounded up to 1,250. The router may move
   wires of nets that the change does not touch to make way, and these count
   too, so the ECO stage has them give way last.
+
+Changes from 1.1
+----------------
+
+Release 1.2 is a functional ECO on the 1.1 design, made as 1.1's was: a
+patch that the build applies to a copy of the RTL and testbench of 1.1.
+
+* The sequencer's segment count, which STATUS.busy reads, is three bits
+  wide and holds the five segments that the engine can have outstanding
+  (section "Segments outstanding"). An assertion holds the count to that
+  bound.
+* The tile's assertion that the last B slot of a column reaches the
+  accumulators ``SCORE_TO_ACC`` edges later requires the tile's reset to
+  have been high at every edge of that window, counted by a register that
+  drives no logic. The tile's netlist and layout do not change.
+
+Ports, registers, the ID value, the pin map, clocks, tiles, SRAMs, the
+arithmetic, throughput and latency do not change.
+
+ECO size of 1.2
+~~~~~~~~~~~~~~~
+
+The ECO is made on the routed 1.1 top (``make ECO=busy_count eco-layout``,
+the default ECO). It adds cells
+and routes nets again, and moves, resizes or removes no cell of 1.1 except
+gates of the two-bit count that the netlist update replaces. The bounds
+below are derived from the patch and are the targets of the ECO's sign-off
+configuration.
+
+==================================================  ======
+added cells                                         bound
+==================================================  ======
+one flop, the count's third bit                     1
+one inverter on its QN output                       1
+next state of the count and busy, up to 8 gates      8
+hold cells on the new flop's D and SI pins, and      4
+on the count's paths
+clock, slew and repair buffers                      6
+total                                               20
+==================================================  ======
+
+* Cells removed: the gates of the two-bit count's next state and of busy
+  that take the third bit, at most 4.
+* Nets routed again: one output net for each added cell (20), the clock
+  leaf and the two scan links that the new flop joins (3), the nets into
+  removed gates (3 for each, 12) and the nets that the new logic taps (5),
+  40.

@@ -343,6 +343,37 @@ def build_row_maximum(rng):
     return [chunk]
 
 
+# A long segment, then one-token segments that start while its last rows
+# wait for a slow sink, so that several segments are outstanding at once.
+# The testbench slows the sink further from one chunk to the next.
+BUSY_CHUNKS = 3
+BUSY_SHORT_SEGMENTS = 7
+
+
+def build_busy_depth(rng):
+    chunks = []
+    for index in range(BUSY_CHUNKS):
+        chunk = Chunk(after_reset=index == 0)
+        chunk.segment(segment_beats(random_segment(rng, 28)))
+        for _ in range(BUSY_SHORT_SEGMENTS):
+            chunk.segment(segment_beats(random_segment(rng, 1)))
+        chunks.append(chunk)
+    return chunks
+
+
+# Pairs of a segment that a short core reset cuts and a segment sent right
+# after the reset. The testbench takes the number of resets from the chunks.
+SHORT_RESETS = 8
+
+
+def build_short_reset(rng):
+    chunks = []
+    for index in range(SHORT_RESETS):
+        chunks.append(Chunk(after_reset=index == 0, check=False).segment(segment_beats(random_segment(rng, 16))))
+        chunks.append(Chunk(after_reset=True).segment(segment_beats(random_segment(rng, 4))))
+    return chunks
+
+
 RUNS = {
     "workload": build_workload,
     "lengths": build_lengths,
@@ -354,6 +385,8 @@ RUNS = {
     "tail": build_tail,
     "headroom": build_headroom,
     "row_maximum": build_row_maximum,
+    "busy_depth": build_busy_depth,
+    "short_reset": build_short_reset,
 }
 
 
