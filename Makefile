@@ -1,4 +1,5 @@
 SHELL := bash
+.DEFAULT_GOAL := all
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:

@@ -261,8 +261,32 @@ hold-classes:
 	  $(call pnr,flow/checks/hold_classes.tcl,$(HOLD_CLASSES)/hold_classes.log) > /dev/null || status=1; \
 	sed -n '/^class/,$$p' $(HOLD_CLASSES)/hold_classes.log | grep -v '^\[' ; exit $$status
 
+# ECO CHECKS
+# Each ECO of the delivered release is built in a make of its own
+# (eco/eco_checks.mk), and its stage's routed slack and router report are
+# checked. The last ECO, which is the delivered top, also gets sign-off's
+# function group on its patched sources (whose bench holds the runs of
+# every ECO), sign-off's early run and equivalence.
+ECO_CI = $(ECOS)
+ECO_DELIVERED = $(lastword $(ECOS))
+
+sources-eco-%:
+	$(MAKE) --no-print-directory ECO=$* eco-rtl eco-tb
+
+function-eco-%:
+	$(MAKE) --no-print-directory ECO=$* eco-function
+
+layout-eco-%:
+	$(MAKE) --no-print-directory ECO=$* eco-slack
+
+equiv-eco-%:
+	$(MAKE) --no-print-directory ECO=$* eco-equiv
+
+early-eco-%:
+	$(MAKE) --no-print-directory ECO=$* eco-early
+
 # ALL
-# CI runs four groups side by side. The first holds the model, the unit,
+# CI runs six groups side by side. The first holds the model, the unit,
 # stream and latency benches, sign-off's function group with coverage and
 # mutants, the four-state reset run and the clock gate check. The second
 # runs the flow of both levels through detailed routing, sign-off's early
@@ -273,36 +297,47 @@ hold-classes:
 # tile is built and runs, beside the top's flow, sign-off's early check of
 # the placed tile, the scan flush of its chains and the tile's equivalence;
 # the fourth proves the synthesized top against the RTL as soon as synthesis
-# ends. A group that reaches a target which another group builds waits for
+# ends. The fifth applies the patches of every ECO and runs sign-off's
+# function group on the delivered ECO's sources. Once the top is routed, the
+# layout group runs each ECO stage in turn with its slack and router check,
+# and then the delivered top's early run and its proof go on in the sixth
+# and fourth groups. A group that reaches a target which another group builds waits for
 # it (tests/run_checks.sh). The stage balance, the clock figures and flat
 # timing read the sign-off runs of both levels, so they follow them in make
 # signoff.
 CHECKS_FUNCTION := model-test bench-tile bench-prescale bench-apb bench-stream latency latency-lanes4 \
                    function-tile function-top xcheck gate-check
-CHECKS_LAYOUT := tile top-synth top-route top-early top-check slack-check after:scan-tile scan-top \
-                 slvt fanout-top hold-classes bumps-check after:top-equiv-synth top-equiv
+CHECKS_LAYOUT = tile top-synth top-route $(foreach eco,$(ECO_CI),after:sources-eco-$(eco) layout-eco-$(eco)) \
+                top-early top-check slack-check after:scan-tile scan-top slvt fanout-top hold-classes \
+                bumps-check after:top-equiv-synth top-equiv
 CHECKS_TILE_LAYOUT := after:tile tile-early scan-tile tile-equiv
-CHECKS_TOP_PROOF := after:top-synth top-equiv-synth
+CHECKS_TOP_PROOF = after:top-synth top-equiv-synth after:layout-eco-$(ECO_DELIVERED) equiv-eco-$(ECO_DELIVERED)
+CHECKS_ECO_FUNCTION = $(foreach eco,$(ECO_CI),sources-eco-$(eco)) function-eco-$(ECO_DELIVERED)
+CHECKS_ECO_EARLY = after:layout-eco-$(ECO_DELIVERED) early-eco-$(ECO_DELIVERED)
 
 test:
 	tests/run_checks.sh "$(CHECKS_FUNCTION)" "$(CHECKS_LAYOUT)" "$(CHECKS_TILE_LAYOUT)" \
-	  "$(CHECKS_TOP_PROOF)"
+	  "$(CHECKS_TOP_PROOF)" "$(CHECKS_ECO_FUNCTION)" "$(CHECKS_ECO_EARLY)"
+
+# DELIVERED RELEASE
+# The tile and the top of the last release, which is the last ECO's top, to
+# GDS and views.
+.PHONY: all
+
+all: tile eco-gds eco-views
 
 # SIGN-OFF
-# Both levels are built to GDS and signed off, then the project's own checks
-# run on those results. The tile is built first, since the top reads its
-# views; then two groups run side by side: the tile's benches and whole run
-# with the checks that read it, and the top's flow and whole run with the
-# checks that read both levels (by then the tile's run has long ended: it
-# takes about 20 minutes, the top's flow about an hour). Each whole run
-# renews its level's figures in runs/signoff.csv. The top's whole run takes
-# about two and a quarter hours with eight jobs.
-# The top's group then applies release 1.1's ECO to the routed top, signs
-# off the ECO'd top, runs the project's checks on it and gathers the
-# hand-off set of release 1.1 from it.
-SIGNOFF_TILE_CHECKS := latency latency-lanes4 xcheck signoff-tile balance-tile scan-tile
-SIGNOFF_TOP_CHECKS := top-gds signoff-top figures flat-timing scan-top slvt fanout-top \
-                      hold-classes eco-gds eco-signoff-top eco-flat-timing eco-scan-top eco-slvt \
+# Both delivered levels are built to GDS and signed off, then the project's
+# own checks run on those results. The tile is built first, since the top
+# reads its views; then two groups run side by side. The first holds the
+# tile's benches and whole run with the checks that read it, and then the
+# patched bench's mutants of the last ECO. The second builds the released
+# top of 1.0.1, applies every ECO in turn, signs off the delivered top and
+# runs the checks that read both levels. The earlier tops are stages on the
+# way, and their whole runs stand in runs/signoff.csv from their releases.
+# Each whole run renews its level's figures there.
+SIGNOFF_TILE_CHECKS := latency latency-lanes4 xcheck signoff-tile balance-tile scan-tile eco-mutants
+SIGNOFF_TOP_CHECKS := eco-gds eco-views eco-signoff-top figures eco-flat-timing eco-scan-top eco-slvt \
                       eco-fanout-top eco-figures eco-hold-classes eco-tile-gds eco-handoff
 
 .PHONY: signoff signoff-tile signoff-top
