@@ -13,7 +13,7 @@ define eco_layout
 endef
 
 .PHONY: eco-scan-top eco-flat-timing eco-hold-classes eco-slvt eco-fanout-top eco-figures \
-        eco-tile-gds eco-signoff-top eco-handoff eco-function eco-slack eco-early
+        eco-tile-gds eco-signoff-top eco-handoff eco-function eco-slack eco-early eco-equiv-synth eco-equiv
 
 # CHECKS IN CI
 # Sign-off's function group on the patched RTL and bench, with coverage and
@@ -30,8 +30,13 @@ eco-slack: $(ECO_TOP)/final.odb
 
 # EQUIVALENCE
 # The top's proofs run on the ECO's folders: its synthesized netlist against
-# the patched RTL, then its routed netlist against the synthesized one.
+# the patched RTL, which needs no layout and so can run beside the flows,
+# then its routed netlist against the synthesized one.
 ECO_EQUIV := $(ECO_DIR)/equiv
+
+eco-equiv-synth: $(ECO_TOP)/synth.v
+	$(MAKE) $(ECO_CHECK_FLAGS) -o $(ECO_TOP)/synth.v top-equiv-synth TOP=$(ECO_TOP) TOP_EQUIV=$(ECO_EQUIV) \
+	  TOP_RTL="$(ECO_TOP_RTL)"
 
 eco-equiv: $(ECO_TOP)/final.odb
 	$(MAKE) $(ECO_CHECK_FLAGS) -o $(ECO_TOP)/synth.v top-equiv TOP=$(ECO_TOP) TOP_EQUIV=$(ECO_EQUIV) \

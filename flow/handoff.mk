@@ -52,7 +52,7 @@ $(TOP_VIEWS) &: $(TOP)/views.stamp
 # sign-off run, whose parasitics go into the set.
 HANDOFF := build/handoff
 HANDOFF_CHECK := $(HANDOFF).check
-HANDOFF_RUN ?= top_grid run E4
+HANDOFF_RUN ?= top_margin D
 HANDOFF_TILE_RUN ?= tile_signoff
 HANDOFF_TOP ?= $(TOP)
 HANDOFF_TOP_SIGNOFF ?= build/signoff/capella_ssd

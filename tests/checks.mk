@@ -279,6 +279,9 @@ function-eco-%:
 layout-eco-%:
 	$(MAKE) --no-print-directory ECO=$* eco-slack
 
+equiv-synth-eco-%:
+	$(MAKE) --no-print-directory ECO=$* eco-equiv-synth
+
 equiv-eco-%:
 	$(MAKE) --no-print-directory ECO=$* eco-equiv
 
@@ -300,8 +303,10 @@ early-eco-%:
 # ends. The fifth applies the patches of every ECO and runs sign-off's
 # function group on the delivered ECO's sources. Once the top is routed, the
 # layout group runs each ECO stage in turn with its slack and router check,
-# and then the delivered top's early run and its proof go on in the sixth
-# and fourth groups. A group that reaches a target which another group builds waits for
+# and then the delivered top's early run and the proof of its routed
+# netlist go on in the sixth and fourth groups. The fourth proves the
+# delivered top's synthesized netlist against its patched RTL beside the
+# flows. A group that reaches a target which another group builds waits for
 # it (tests/run_checks.sh). The stage balance, the clock figures and flat
 # timing read the sign-off runs of both levels, so they follow them in make
 # signoff.
@@ -311,7 +316,8 @@ CHECKS_LAYOUT = tile top-synth top-route $(foreach eco,$(ECO_CI),after:sources-e
                 top-early top-check slack-check after:scan-tile scan-top slvt fanout-top hold-classes \
                 bumps-check after:top-equiv-synth top-equiv
 CHECKS_TILE_LAYOUT := after:tile tile-early scan-tile tile-equiv
-CHECKS_TOP_PROOF = after:top-synth top-equiv-synth after:layout-eco-$(ECO_DELIVERED) equiv-eco-$(ECO_DELIVERED)
+CHECKS_TOP_PROOF = after:top-synth top-equiv-synth after:sources-eco-$(ECO_DELIVERED) \
+                   equiv-synth-eco-$(ECO_DELIVERED) after:layout-eco-$(ECO_DELIVERED) equiv-eco-$(ECO_DELIVERED)
 CHECKS_ECO_FUNCTION = $(foreach eco,$(ECO_CI),sources-eco-$(eco)) function-eco-$(ECO_DELIVERED)
 CHECKS_ECO_EARLY = after:layout-eco-$(ECO_DELIVERED) early-eco-$(ECO_DELIVERED)
 
