@@ -852,7 +852,7 @@ ECO size of 1.2
 The ECO is made on the routed 1.1 top (``make ECO=busy_count eco-layout``,
 the default ECO). It adds cells
 and routes nets again, and moves, resizes or removes no cell of 1.1 except
-gates of the two-bit count that the netlist update replaces. The bounds
+gates of the two-bit count and of busy that the netlist update replaces. The bounds
 below are derived from the patch and are the targets of the ECO's sign-off
 configuration.
 

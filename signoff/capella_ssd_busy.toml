@@ -133,7 +133,7 @@ plusargs = ["+test=headroom", "+test=row_maximum"]
 start = "build/eco/capella_ssd/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["_103045_"]
-reason = "the excepted cell is the gate of the released segment count's next state that the netlist update takes out, since the count gains a third bit; the gates that replace it count as added cells. Every other cell of release 1.1, the eight tiles and twelve SRAMs among them, keeps its place."
+reason = "the excepted cell is the gate that formed busy (the D input of u_apb.core_busy) from the released two-bit segment count, which the netlist update takes out since the count gains a third bit; the gates that replace it count as added cells. Every other cell of release 1.1, the eight tiles and twelve SRAMs among them, keeps its place."
 
 # ECO SIZE
 # Bounds from the patch: one flop with the inverter that a QN-only flop
