@@ -73,5 +73,9 @@ top_margin,2026-12-23,capella_ssd,signoff,22.6,0.0,4.1,,0,14967,100578,run 6: ma
 ci_groups,2026-12-23,capella_ssd,test,,,,,,,,CI on a clean checkout of ae0bc5f with an empty HOME: 27 of 27 passed in 1667 s beside the top's release run; top flow 1364 s
 top_margin,2026-12-23,capella_ssd,release,22.6,,4.1,,0,14967,,release run on run 6's build: SIGNOFF FAIL on the rtl check's tool: row alone; 29 checks passed; record 16 of 16 equal
 top_margin,2026-12-23,ssd_tile,release,46.3,,8.0,,0,4865,,release run on run 6's build: SIGNOFF PASS with 28 checks; record 15 of 15 equal
-eco_result_stalls,2026-12-23,capella_ssd,eco,4.8,0.0,5.1,,0,,,run J: functional ECO of release 1.1 on run 6's routed top; 460 cells added, 41 removed, 717 nets routed by the stage
+eco_result_stalls,2026-12-23,capella_ssd,eco,4.8,0.0,5.1,,0,,,"run J: functional ECO of release 1.1 on run 6's routed top; 460 cells added, 41 removed, 717 nets routed by the stage"
 eco_result_stalls,2026-12-23,capella_ssd,signoff,21.4,0.0,4.1,,0,15029,100997,run J: whole sign-off of the ECO'd top; SIGNOFF OPEN on the rtl check's tool: row alone; 29 passed; frozen and ECO goals met; nets_rerouted 1208 of 1250
+eco_busy_count,2026-12-23,capella_ssd,eco,4.9,0.0,5.1,,0,,,"run A: functional ECO of release 1.2 on the 1.1 routed top; 7 cells added, 1 removed, 20 nets routed by the stage"
+eco_busy_count,2026-12-24,ssd_tile,signoff,46.3,0.0,8.0,,0,4865,28340,release 1.2 make signoff from a clean checkout at 3dd5794: SIGNOFF PASS with 26 checks; figures equal to the record
+eco_busy_count,2026-12-24,capella_ssd,signoff,20.8,0.0,4.1,,0,15030,101003,"release 1.2 make signoff from a clean checkout at 3dd5794, layout of run A: SIGNOFF OPEN on the rtl check's tool: row alone; 28 passed; frozen and ECO goals met; nets_rerouted 19 of 40"
+ci_groups,2026-12-24,capella_ssd,test,,,,,,,,"CI on clean checkouts of 25203e9 and aa20bf0 with an empty HOME, at low priority beside the 1.2 whole sign-off: 34 of 34 in 2682 s and 35 of 35 in 1973 s"

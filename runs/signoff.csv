@@ -13,6 +13,20 @@ capella_ssd,setup_slack_ns,0.022553
 capella_ssd,synth_cells,67398
 capella_ssd,timed_endpoints,108202
 capella_ssd,wire_length_um,2.31658e+06
+capella_ssd_busy,bench_segment_cycles,33895
+capella_ssd_busy,cell_area_um2,15030.3
+capella_ssd_busy,core_area_um2,150474
+capella_ssd_busy,die_area_um2,150474
+capella_ssd_busy,excepted_endpoints,472
+capella_ssd_busy,exceptions,14
+capella_ssd_busy,hold_slack_ns,0.004134
+capella_ssd_busy,max_delays_ns,11.452
+capella_ssd_busy,period_ns,0.952
+capella_ssd_busy,power_mw,184.19
+capella_ssd_busy,setup_slack_ns,0.020763
+capella_ssd_busy,synth_cells,67742
+capella_ssd_busy,timed_endpoints,108596
+capella_ssd_busy,wire_length_um,2.32304e+06
 capella_ssd_eco,bench_segment_cycles,33895
 capella_ssd_eco,cell_area_um2,15029.4
 capella_ssd_eco,core_area_um2,150474
