@@ -11,10 +11,11 @@ give what the cluster must provide around the macro and what it can rely on.
 Hand-off set
 ------------
 
-``make handoff`` gathers the set into ``build/handoff`` afresh on every call,
-from the routed databases of both levels and the sign-off runs that
-extracted them. ``HANDOFF_RUN`` and ``HANDOFF_TILE_RUN`` name the layout runs
-of the top and the tile for the manifest.
+``make eco-handoff`` gathers the set of the delivered release into
+``build/handoff`` afresh on every call, from the routed tile, the top of the
+last ECO (release 1.2) and the sign-off runs that extracted them. The
+manifest names the layout runs of the top and the tile. ``make handoff``
+gathers the same set from the 1.0.1 top.
 
 =========================================  =====================================================
 file                                       content
@@ -252,20 +253,21 @@ Sign-off figures
 ==============================  ==================  ==========================  ===========
 figure                          ``ssd_tile``        ``capella_ssd``             limit
 ==============================  ==================  ==========================  ===========
-setup at SS, ``func``           +46.3 ps            +22.6 ps                    0
+setup at SS, ``func``           +46.3 ps            +20.8 ps                    0
 hold at FF, ``func``            +8.0 ps             +4.1 ps                     0
 setup and hold, ``shift``       met                 met                         0
 flat timing, hold at FF                             +4.2 ps                     0
-flat timing, setup at SS                            +23.7 ps                    0
+flat timing, setup at SS                            +23.6 ps                    0
 workload power at TT            10.6 mW             184.2 mW
 static drop                     0.30% (2.07 mV)     VDD 1.61%, VSS 1.42%        1%, 2%
 ==============================  ==================  ==========================  ===========
 
-The tile's figures come from its whole sign-off run on the frozen RTL
-(run ``tile_signoff``, power as recorded in ``runs/signoff.csv``), and the
-top's from its whole run in release 1.0.1's ``make signoff`` (layout of run
-``top_margin`` D), which gave SIGNOFF OPEN on the rtl check's ``tool:`` row
-alone, with every other check passed (run record "Top sign-off", run 6).
+Both levels' figures come from release 1.2's ``make signoff`` from a clean
+checkout (run record "Functional ECO of release 1.2"). The tile's whole
+run gave SIGNOFF PASS with the figures of its record (layout of run
+``tile_signoff``). The top's whole run, on the layout of ECO run
+``eco_busy_count`` A, gave SIGNOFF OPEN on the rtl check's ``tool:`` row
+alone, with every other check passed.
 The top's power counts each tile at the tile's own figure and
 each SRAM at its Liberty power plus an assumed 3 mW, about 6 mW a macro,
 which errs high. The workload is the testbench's sustained run at the core
@@ -275,7 +277,7 @@ lie in the top rows of the south band channel (VDD, (120.4, 110.4) um) and
 in the root column between the B SRAMs (VSS, (229.7, 124.7) um). The top's
 drop is fed at the source points of the
 assumed bump map. Flat timing joins the top's and each tile's parasitics at
-every tile pin (``make flat-timing``).
+every tile pin (``make eco-flat-timing`` for the delivered top).
 
 What was not checked
 --------------------

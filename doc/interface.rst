@@ -5,8 +5,9 @@ Capella-SSD takes a segment of up to 256 tokens for one head on a 512-bit
 operand stream and returns one 64-element BF16 result row per token on a
 256-bit result stream. Software sees a small APB register file on its own
 clock. This note gives everything that is visible at the ports and in the
-registers of release 1.1. The arithmetic is in the plan (section
-"Arithmetic"), and the last section lists what differs from 1.0.1.
+registers of release 1.2. The arithmetic is in the plan (section
+"Arithmetic"), and the last two sections list what releases 1.1 and 1.2
+changed.
 
 Ports
 -----
@@ -301,3 +302,13 @@ clocks, stream formats, the arithmetic, throughput and latency are those of
 * The APB section now states how old the first snapshot after an APB reset
   can be. The copies of 1.0.1 behave the same way, and this note did not
   say so.
+
+Changes from 1.1
+----------------
+
+Release 1.2 changes nothing at the ports or in the register map. Pins,
+clocks, stream formats, the ID value, the arithmetic, throughput and
+latency are those of 1.1.
+
+* STATUS.busy reads 1 with any number of segments outstanding. The engine
+  can hold up to five.

@@ -26,44 +26,83 @@ Records of the runs that decided something are in [runs/](runs), with the
 run table `runs/runs.csv` and the sign-off command's own record of its main
 figures, `runs/signoff.csv`.
 
+## Release 1.2
+
+Release 1.2 mends two faults of 1.1 as a functional ECO on the routed top of
+release 1.1. The RTL and testbench changes are patches in `eco/busy_count/`
+that the build applies after those of 1.1 to copies of the locked `rtl/`
+and `tb/`, and `make eco-layout` (ECO `busy_count`, the default) applies the
+change to 1.1's routed database (run record "Functional ECO of release
+1.2"). Ports, pins, registers, the ID value, outline, tiles, SRAMs, the
+arithmetic, throughput and latency are those of 1.1. The plan and the
+interface note describe 1.2, and the plan lists what 1.1 and 1.2 changed.
+
+![Routed top of release 1.2](doc/images/capella_ssd_eco_route.png)
+
+* STATUS.busy holds every number of outstanding segments. The engine can
+  hold five (plan, "Segments outstanding"), and the sequencer's segment
+  count is three bits wide, with an assertion that holds it to that bound.
+* The tile's assertion that a column's last B slot reaches the
+  accumulators holds across core resets of any length: the tile's reset
+  must have been high over the whole window. No other assertion has such a
+  window. The tile's netlist and GDS are those of 1.0.1 byte for byte.
+* Two runs join the top-level testbench: `busy_depth` reads STATUS back to
+  back with four and five segments outstanding, and `short_reset` follows
+  core resets of one to six cycles in a segment's second group at once with
+  a segment whose results are checked bit-exact. Both fail on 1.1. The
+  patched testbench passes its 12 runs, and all 6 mutants of the new logic
+  and the RTL of 1.1 are caught (`make eco-bench`, `make eco-mutants`).
+* The ECO adds 7 cells (the count's third flop with its inverter, its next
+  state, a hold cell and a slew buffer), removes the gate that formed busy
+  from the two-bit count, and moves or resizes no other cell. Sign-off counts 19 nets routed again,
+  against 40 derived in the plan.
+* CI now applies both ECOs, runs the ECO stages with their slack and router
+  checks, the sign-off function checks with mutants and the early run on
+  the 1.2 sources and top, and proves the 1.2 top against its RTL.
+
+Results of `make signoff` at commit 3dd5794, from a clean checkout with
+`build/` empty: 19 of 19 targets passed in 7,408 s (2 h 3 min), beside
+CI's checks at low priority. It rebuilt the 1.0.1 top, the 1.1 top and the
+1.2 top with the same DEFs as the development build (MD5 8a7562b5...,
+885175b1... and 55af36e6...), and the tile's GDS of 1.0.1.
+
+* `ssd_tile`: **SIGNOFF PASS**, 26 checks, every figure equal to its record.
+* `capella_ssd` of 1.2 (`signoff/capella_ssd_busy.toml`): **SIGNOFF OPEN**,
+  28 checks passed, open on the rtl check's `tool:` row alone, as for 1.0.1
+  and 1.1. The `[frozen]` table against the 1.1 database and the ECO size
+  goals passed. Setup +20.8 ps at SS, hold +4.1 ps at FF, both modes met;
+  drop 1.61% on VDD and 1.42% on VSS at 184.19 mW. The lock check is not
+  applicable in a clean checkout, which has no copy of the locked limits
+  beside it; `signoff run --only lock` in the working checkout passed for
+  all four configurations.
+* Flat timing with the eight tiles: setup +23.6 ps at SS and hold +4.2 ps
+  at FF in functional mode, and both modes met (`make eco-flat-timing`).
+  Scan flush: all 20 chains. Hold cells 4,104.
+* The hand-off set of 1.2 was gathered by `make eco-handoff` in that run,
+  and its 8 SDC checks passed.
+
 ## Release 1.1
 
-Release 1.1 adds one register, RESULT_STALLS at APB address 0x018 (the
+Release 1.1 added one register, RESULT_STALLS at APB address 0x018 (the
 `clk` cycles since the last core reset in which the result stream was held
-by its sink), and ID 0x53534402. It is a functional ECO on the routed top
-of release 1.0.1: the RTL and testbench changes are patches in
-`eco/result_stalls/` that the build applies to copies of the locked `rtl/`
-and `tb/`, and `make eco-layout` applies the change to 1.0.1's routed
-database (run record "Functional ECO of release 1.1", run J). Ports, pins,
-outline, tiles, SRAMs, the arithmetic, throughput and latency are those of
-1.0.1, and `make` still builds the 1.0.1 database as released. The plan
-and the interface note describe 1.1 and list what differs from 1.0.1.
+by its sink), and ID 0x53534402, as a functional ECO on the routed top of
+release 1.0.1 with the patches in `eco/result_stalls/` (`make
+ECO=result_stalls eco-layout`; run record "Functional ECO of release 1.1",
+run J).
 
-![Routed top of release 1.1](doc/images/capella_ssd_eco_route.png)
-
-* The ECO adds 460 cells (97 flops, a clock gate, the counter, the
+* The ECO added 460 cells (97 flops, a clock gate, the counter, the
   snapshot and copy loads and the read multiplexer, repair and 3 hold
-  cells), removes 41 gates of the old read multiplexer, and moves or
-  resizes no other cell. Sign-off counts 1,208 nets routed again. The
+  cells), removed 41 gates of the old read multiplexer, and moved or
+  resized no other cell. Sign-off counted 1,208 nets routed again. The
   stalled beat is registered by the result stream and counted by the APB
   registers, since the south band channel has no room for the count's 32
   bits.
-* The patched testbench passes its 10 runs, and all 13 mutants of the new
-  logic and the released RTL are caught (`make eco-bench`,
-  `make eco-mutants`).
-* Whole sign-off of the ECO'd top (`signoff/capella_ssd_eco.toml`):
+* Whole sign-off of the 1.1 top (`signoff/capella_ssd_eco.toml`):
   **SIGNOFF OPEN**, 29 checks passed, open on the rtl check's `tool:` row
-  alone, as for 1.0.1. The `[frozen]` table against the 1.0.1 database and
-  the ECO size goals passed. Setup +21.4 ps at SS, hold +4.1 ps at FF,
-  drop 1.61%, 184.19 mW. Flat timing with the eight tiles: setup +23.6 ps
-  at SS and hold +4.2 ps at FF in functional mode (`make eco-flat-timing`).
-  The tile's GDS is that of 1.0.1 byte for byte.
-* **Not done in 1.1:** the release run (`--release`) of the ECO'd top and a
-  whole `make signoff` from a clean checkout with the ECO in it were not
-  run. A clean checkout rebuilt the 1.0.1 top and the ECO'd top with the
-  same DEFs as the signed-off build. The ECO'd top is therefore not signed
-  off, and 1.1's hand-off set comes from `make eco-handoff` on that build,
-  which passed its SDC checks.
+  alone. Setup +21.4 ps at SS, hold +4.1 ps at FF, drop 1.61%, 184.19 mW.
+  Flat timing: setup +23.6 ps at SS and hold +4.2 ps at FF.
+* Not run for 1.1: its release run, and a whole `make signoff` from a clean
+  checkout. The 1.2 run above rebuilds the 1.1 top with 1.1's DEF.
 
 ## Release 1.0.1
 
@@ -130,27 +169,36 @@ the ECO in `eco/`.
 
 ## Status
 
-The figures below come from run 6 and from the release runs on its build;
-`runs/signoff.csv` holds both levels' records.
+The figures below come from the 1.2 `make signoff` run at commit 3dd5794
+(run record "Functional ECO of release 1.2"), which signed off the tile and
+the 1.2 top; `runs/signoff.csv` holds the records of every configuration.
 
 * **RTL freeze** is declared in the plan (section "RTL freeze"). The
   outline at freeze, from `make outline`: tile 83.970 x 83.970 um (7,051.0
   um2) at 67.6%; top 490.590 x 306.720 um (150,473.8 um2, aspect 1.599) at
   62.0%. Both meet the die-area goals of the locked limits.
-* `ssd_tile` gives **SIGNOFF PASS** in its whole run and its release run.
-* `capella_ssd` gives **SIGNOFF OPEN** on the rtl check's `tool:` row alone,
-  with every other check passed (run record "Top sign-off", run 6); its
-  release run fails on that row alone (run record "Release runs").
+* `ssd_tile` gives **SIGNOFF PASS** in its whole run; its release run on
+  the same layout passed in release 1.0.1 (run record "Release runs").
+* `capella_ssd` of release 1.2 gives **SIGNOFF OPEN** on the rtl check's
+  `tool:` row alone, with every other check passed. `make ECO=busy_count
+  eco-equiv` stands in for that check and passed. The design is therefore
+  not signed off by the command's verdict.
 * Flat timing across the hierarchy met at SS and FF in both modes, with
-  +23.7 ps of setup at SS and +4.2 ps of hold at FF in functional mode.
+  +23.6 ps of setup at SS and +4.2 ps of hold at FF in functional mode.
 * Known weaknesses: the SRAMs are empty cells in the top GDS, since the kit
-  has no layout for them; the top's 4,100 hold cells exceed the 2,000
-  counted in its floorplan (restated by class in the plan), and 1,305 of
-  them are not needed on the routed wires; the drc checks ran on the
-  windows drawn, which covered 80 of the tile's 81 windows in 16 draws
-  and 288 of the top's 1,550 in one (run record "DRC coverage"); no
-  coupling-noise analysis was run; the first snapshot after an APB reset
-  can be stale (interface note, collisions).
+  has no layout for them; the top's 4,104 hold cells exceed the 2,000
+  counted in its floorplan (restated by class in the plan), and in 1.0.1
+  1,305 of them were not needed on the routed wires; the drc checks ran on
+  the windows drawn (run record "DRC coverage"); no coupling-noise analysis
+  was run; the first snapshot after an APB reset can be stale (interface
+  note, collisions). The tile's own sign-off configuration reads the
+  released RTL, whose netlist is that of 1.2; the mended tile assertion is
+  run by the 1.2 top's bench in all eight tiles. With the sink at one beat
+  in 20 cycles, the `busy_depth` run reached four segments outstanding, not
+  five; five came with sinks at one beat in 50 and 300. The mutant
+  `empty_not_counted` is caught by one run (`errors`), and `bound_four`
+  only by the count's bound assertion. ID reads 0x53534402 in 1.1 and 1.2,
+  so software cannot tell the two releases apart by it.
 
 Where the sign-off command does not measure a target, a project script does,
 and the table names it.
@@ -159,29 +207,30 @@ and the table names it.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| function | bit-exact against the model | 13 of 13 bench runs pass at the top and 18 of 18 gate-level runs, every result beat compared; 12 of 12 and 18 of 18 at the tile | sign-off bench and gatesim, release runs of both levels (run record "Release runs") |
-| throughput | at most 34,500 cycles per 256-token segment | 33,895 | bench `workload`, FIGURE segment_cycles |
+| function | bit-exact against the model | 12 of 12 runs of the patched top-level testbench and the stream bench pass at the top, and 24 of 24 gate-level runs, every result beat compared; 9 of 9 and 18 of 18 at the tile | sign-off bench and gatesim, whole runs of both levels in the 1.2 `make signoff` |
+| throughput | at most 34,500 cycles per 256-token segment at LANES = 8 | 33,895 | bench `workload`, FIGURE segment_cycles |
 | latency from the tile input register | at most 12 cycles, equal in all tiles | 11 in all eight tiles, both LANES | `make latency`, `make latency-lanes4` |
 | latency from the SRAM read | at most 16 cycles, equal in all tiles | 15 in all eight tiles, both LANES | same |
-| core clock, tile | 952 ps at SS, hold at FF, 5% OCV | setup +46.3 ps, hold +8.0 ps | release run of the tile (run record "Release runs") |
-| core clock, top | 952 ps at SS, hold at FF | setup +22.6 ps at SS, hold +4.1 ps at FF, both modes met (tiles by their views); 1.0: +5.6 and +4.4 ps | whole sign-off run of run 6 (run record "Top sign-off") |
-| flat timing, top with eight tiles | met at SS and FF, both modes | SS func setup +23.7 ps, hold +14.1 ps; FF func hold +4.2 ps; SS and FF shift met (setup +367.8 ps, hold +4.2 ps); 1.0: under 0.1 ps of setup at SS | `make flat-timing` in run 6 |
-| clock, top | insertion and skew | clk at SS: top registers and SRAM pins mean 393.3 ps, spread 155.0 ps (the SRAM pins early on purpose); tile registers mean 408.4 ps, spread 58.4 ps; at FF 250.9 and 253.3 ps | `make flat-timing` in run 6 |
-| static IR drop, tile | at most 1% | 0.30% at 10.6 mW | release run of the tile |
-| static IR drop, top | at most 2%, fed at the bumps | 1.61% on VDD, 1.42% on VSS at 184.19 mW | whole sign-off run of run 6 |
-| SLVT share | at most 25% at each level | 0% at both levels | `make slvt` on the routed layouts |
+| core clock, tile | 952 ps at SS, hold at FF, 5% OCV | setup +46.3 ps, hold +8.0 ps | whole run of the tile |
+| core clock, top | 952 ps at SS, hold at FF | setup +20.8 ps at SS, hold +4.1 ps at FF, both modes met (tiles by their views); 1.1: +21.4 and +4.1 ps; 1.0.1: +22.6 and +4.1 ps | whole run of the 1.2 top |
+| flat timing, top with eight tiles | met at SS and FF, both modes | SS func setup +23.6 ps, hold +14.1 ps; FF func hold +4.2 ps; SS and FF shift met (setup +367.8 ps, hold +4.2 ps) | `make eco-flat-timing` |
+| clock, top | insertion and skew | clk at SS: top registers and SRAM pins mean 393.5 ps, spread 155.2 ps (the SRAM pins early on purpose); tile registers mean 408.5 ps, spread 58.4 ps; at FF 251.0 and 253.3 ps | `make eco-flat-timing` |
+| static IR drop, tile | at most 1% | 0.30% at 10.6 mW | whole run of the tile |
+| static IR drop, top | at most 2%, fed at the bumps | 1.61% on VDD, 1.42% on VSS at 184.19 mW | whole run of the 1.2 top |
+| SLVT share | at most 25% at each level | 0% at both levels | `make eco-slvt` |
 | outline, tile | 68% utilization at freeze, die area at most 7,051.0 um2 | 83.970 um square, 7,050.96 um2, 67.6% | `make outline`; 74.1% routed, `make figures` |
-| outline, top | landscape near 1.6:1, 62% at freeze, die area at most 150,510 um2 | 490.590 x 306.720 um, aspect 1.599, 150,473.8 um2, 62.0% | `make outline`, `make top-check`; 64.2% routed, `make figures` |
+| outline, top | landscape near 1.6:1, 62% at freeze, die area at most 150,510 um2 | 490.590 x 306.720 um, aspect 1.599, 150,473.8 um2, 62.0% | `make outline`, `make top-check`; 64.2% routed, `make eco-figures` |
 | clock, tile | insertion and skew | 165.1 ps mean at SS, 97.5 ps at FF; skew 20.1 and 15.1 ps | `make figures` |
-| register fanout to tiles | at most two tiles | two (u_leaf3.tile_rst_n into u_tile6 and u_tile7, the worst) | `make fanout-top` on the routed top |
+| register fanout to tiles | at most two tiles | two (u_leaf3.tile_rst_n into u_tile6 and u_tile7, the worst) | `make eco-fanout-top` |
 | datapath stage balance, routed tile | within 25% of the period (238 ps) | 194.2 ps | `make balance-tile` |
 | layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | tile within M6; top signals within M7, M8 and M9 supply only | sign-off routing checks; `make top-check` |
-| scan | every chain shifts | 20 of 20 chains flush through the routed top (82,110 flops), 2 of 2 through the tile | `make scan-top`, `make scan-tile` |
-| equivalence | routed netlists equal to the RTL | both levels proved (top: synthesized against the RTL, routed against the synthesized with registers paired) | `make tile-equiv`, `make top-equiv` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | with the stream bench 28 of 30 and 16 of 20 at the tile, 28 of 30 and 19 of 20 at the top; by the top-level testbench alone, which binds at a release, 90% and 80% at the tile, 90% and 95% at the top | sign-off mutants, whole and release runs of run 6 (run record "Mutant runs") |
-| size | about 325,000 placed cells | 8 x 28,340 routed tile cells + 100,578 routed top cells = 327,298, fill left out, taps and ties counted | `make figures` in run 6 |
-| hold cells | in the cell budget (review item 10) | tile 2,115; top 4,100 against 2,000 counted in the floorplan (1.0: 3,752), restated in the plan by path class | `make hold-classes` in run 6 |
+| scan | every chain shifts | 20 of 20 chains flush through the routed 1.2 top (82,208 flops), 2 of 2 through the tile (7,361) | `make eco-scan-top`, `make scan-tile` |
+| equivalence | routed netlists equal to the RTL | all levels proved: the tile against the RTL; the 1.0.1, 1.1 and 1.2 tops each synthesized against its RTL and routed against synthesized, with registers paired | `make tile-equiv`, `make top-equiv`, `make ECO=result_stalls eco-equiv`, `make ECO=busy_count eco-equiv` |
+| coverage | 90% of lines and branches | tile 100% and 100%; 1.2 top 100% and 99.0% | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | tile 28 of 30 and 16 of 20; 1.2 top 28 of 30 and 19 of 20, one more of each proved equivalent; 6 of 6 mutants of the 1.2 logic caught by `make eco-mutants` | sign-off mutants in the whole runs; run record "Functional ECO of release 1.2" |
+| size | about 325,000 placed cells | 8 x 28,340 routed tile cells + 101,003 routed top cells = 327,723, fill left out, taps and ties counted | `make figures`, `make eco-figures` |
+| hold cells | in the cell budget (review item 10) | tile 2,115; top 4,104 against 2,000 counted in the floorplan (1.0.1: 4,100), restated in the plan by path class | `make eco-hold-classes` |
+| ECO size of 1.2 | at most 20 cells added, 4 removed, 40 nets routed again | 7, 1 and 19 | sign-off goals of the 1.2 top |
 
 ## Running
 
@@ -189,48 +238,55 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs four groups of make targets side by side and prints a closing line
+It runs six groups of make targets side by side and prints a closing line
 `N passed, N failed`. The function group: the model tests, the unit
 testbenches, the stream bench, the latency testbench at LANES = 8 and 4,
-the sign-off function checks of both levels (lock, design, bench and
-coverage, and the mutants at the top), the four-state reset run and the
-clock gate check. The layout group: the flow of both
-levels at full size through detailed routing and the routing ECO, the early
+the sign-off function checks of both levels on the released RTL (lock,
+design, bench and coverage, and the mutants at the top), the four-state
+reset run and the clock gate check. The layout group: the flow of both
+levels at full size through detailed routing and the routing ECO, then the
+ECO stages of releases 1.1 and 1.2 in turn on the routed top, each with its
+routed slack and router report checked against `signoff/pending`, the early
 sign-off run of the placed top, the floorplan check, the routed slack and
-router check against `signoff/pending`, the scan flush of every chain in the
-routed top, the SLVT share and the tile-fanout rule on the routed top, the
-count of the top's hold cells by path class, the check of the committed
-bump sources and equivalence of the routed top. Once the tile is built, a
-third group runs the early sign-off run of the placed tile, the scan flush
-of its chains and equivalence of the routed tile against the RTL; once the
-top is synthesized, a fourth proves the synthesized top against the RTL. A
-group waits for a target that another group builds (`after:` in
+router check of the top, the scan flush of every chain in the routed top,
+the SLVT share and the tile-fanout rule on the routed top, the count of the
+top's hold cells by path class, the check of the committed bump sources and
+equivalence of the routed top. Once the tile is built, a third group runs
+the early sign-off run of the placed tile, the scan flush of its chains and
+equivalence of the routed tile against the RTL. The fourth proves the
+synthesized 1.0.1 top and the synthesized 1.2 top against their RTL, and
+the routed 1.2 top against its synthesized netlist. The fifth applies the
+patches of both ECOs and runs the sign-off function checks (lock, design,
+bench, coverage and mutants) on the 1.2 sources, whose bench holds the runs
+of both ECOs. The sixth runs the early sign-off run of the 1.2 top. A group
+waits for a target that another group builds (`after:` in
 `tests/run_checks.sh`).
 
-CI's run of commit ae0bc5f (release 1.0.1's flow and checks) on a clean
-checkout with an empty HOME passed 27 of 27 in 1,667 s (28 minutes),
-against an aim of 30 minutes, beside the top's release run at eight jobs;
-release 1.0's took 4,821 s. Most of it is the top's flow, which the layout
-group waits for: 1,364 s from synthesis to the routed database (placement
-1 minute, clock tree 1.3, global route 1.7, detailed route with the route
-stage's repairs 15.5, ECO stage 3.2), after the tile's flow (63 s), and
-then the placed top's early sign-off run (165 s) and 1.5 minutes of other
-checks. The ECO stage no longer draws the band-edge pairs over the routed
-layout, and its passes route again only the nets whose pins changed. The
-function group ends within 12 minutes beside the flows, the top's mutants
-(468 s) being its longest part. The run of commit ddf8c81 (run
-`top_margin` A) took 1,622 s for 25 checks. No check left CI.
+CI's checks on a clean checkout with an empty HOME, run by `.ci/run` at
+commit aa20bf0 at low priority beside the 1.2 top's whole sign-off, passed
+35 of 35 in 1,973 s (33 minutes), against an aim of 30 minutes. The layout
+group reached the routed 1.0.1 top after 26 minutes, and the two ECO stages
+took 2.3 minutes more. The early run of the 1.2 top then ended last, 5
+minutes after its layout; the proof of its synthesized netlist had ended
+beside the flows, and that of its routed netlist took 11 seconds. At
+commit 25203e9, which started that proof only after the ECO layout, CI
+passed 34 of 34 in 2,682 s. Release 1.0.1's CI run (commit ae0bc5f) passed
+27 of 27 in 1,667 s. No check left CI.
 
-`make signoff` builds both levels to GDS, runs the whole sign-off of the tile
-and then of the top, each with `--record`, which renews `runs/signoff.csv`,
-and runs the project scripts that read those runs: stage balance,
-utilization and clock figures, flat timing across the hierarchy, latency,
-scan flush, the four-state run, SLVT, fanout, hold classes, and the
-hand-off set. A release run (`signoff run NAME.toml --release`) then makes
-every check again against that record and lets nothing stand open (run
-record "Release runs"). The top's whole run and a release run beside it
-need more than the 47 GB of the machine that ran them once a third heavy
-run joins them (run record "Top sign-off", run 5).
+`make` with no target builds the delivered release: the tile and the 1.2
+top with their GDS and views. `make signoff` builds both delivered levels
+to GDS, runs the whole sign-off of the tile and of the 1.2 top, each with
+`--record`, which renews `runs/signoff.csv`, and runs the project scripts
+that read those runs: stage balance, utilization and clock figures, flat
+timing across the hierarchy, latency, scan flush, the four-state run, the
+1.2 mutants of the new logic, SLVT, fanout, hold classes, the tile GDS
+check and the hand-off set. On the way it builds the 1.0.1 top and the
+1.1 top, whose whole runs are not repeated; their records stay in
+`runs/signoff.csv` and `runs/top_signoff.rst` and
+`runs/eco_result_stalls.rst`. A release run (`signoff run NAME.toml
+--release`) makes every check again against that record and lets nothing
+stand open (run record "Release runs"). A whole run of the top needs
+about 19 GB, so only one runs at a time beside other work.
 
 Other targets:
 
@@ -240,22 +296,27 @@ Other targets:
 | `make top-place` | top flow through placement |
 | `make top-cts`, `make top-groute-tree`, `make top-route` | top clock tree, global and detailed routing, and the routing ECO |
 | `make top-gds`, `make top-views` | the top's GDS (with the tiles' layouts merged, and its check) and its LEF and Liberty views at SS and FF |
-| `make handoff` | the hand-off set under `build/handoff`: GDS, LEF, netlists, Liberty at SS and FF and sign-off SPEF of both levels, stand-alone SDCs per level, mode and corner with their check, a MANIFEST and a SHA256SUMS list |
-| `make signoff-tile`, `make signoff-top` | whole sign-off run of one level |
+| `make handoff` | the hand-off set of the 1.0.1 top under `build/handoff`: GDS, LEF, netlists, Liberty at SS and FF and sign-off SPEF of both levels, stand-alone SDCs per level, mode and corner with their check, a MANIFEST and a SHA256SUMS list |
+| `make signoff-tile`, `make signoff-top` | whole sign-off run of the tile or of the 1.0.1 top |
 | `make flat-timing` | flat timing of the routed top with eight tiles, SS and FF, both modes, with clock insertion and skew |
 | `make figures`, `make balance-tile` | utilization of both levels, tile clock figures, stage balance of the routed tile |
 | `make slvt`, `make fanout-top` | SLVT share at both levels, tile fanout of top registers |
 | `make hold-classes` | the routed top's hold cells by path class at FF |
 | `make bench-stream`, `make gate-check` | the stream bench's runs `headroom` and `row_maximum`; the clock gate check over the top-level testbench's runs |
-| `make eco-bench`, `make eco-mutants` | release 1.1's patched bench on the patched RTL and its mutants of the new logic |
-| `make eco-layout`, `make eco-gds`, `make eco-views` | release 1.1's ECO on the routed 1.0.1 top, its GDS and views |
-| `make eco-signoff-top`, `make eco-handoff` | whole sign-off of the ECO'd top; the 1.1 hand-off set |
+| `make eco-bench`, `make eco-mutants` | an ECO's patched bench on its patched RTL, and its mutants of the new logic |
+| `make eco-layout`, `make eco-gds`, `make eco-views` | an ECO on the routed top of the release before, its GDS and views |
+| `make eco-signoff-top`, `make eco-handoff` | whole sign-off of the ECO'd top; the hand-off set of its release |
+| `make eco-function`, `make eco-slack`, `make eco-early`, `make eco-equiv-synth`, `make eco-equiv` | the ECO's checks in CI: sign-off's function group on its sources, its routed slack and router report, sign-off's early run, and its proofs |
 | `make eco-scan-top`, `make eco-flat-timing`, `make eco-hold-classes`, `make eco-slvt`, `make eco-fanout-top`, `make eco-figures`, `make eco-tile-gds` | the project's checks on the ECO'd top |
 | `make scan-tile`, `make scan-top` | scan flush of every chain in the routed netlists |
 | `make latency`, `make latency-lanes4`, `make xcheck` | latency testbench; four-state run from both resets |
 | `make tile-equiv`, `make top-equiv` | equivalence of the routed netlists against the RTL |
 | `make outline` | the outline that the floorplan scripts derive from the RTL's areas |
 | `make doc-images` | the pictures under doc/images from the latest layouts |
+
+Every `eco-` target works on the ECO that `ECO` names: `busy_count`
+(release 1.2, the default) or `result_stalls` (release 1.1), for example
+`make ECO=result_stalls eco-layout`.
 
 `build/` holds every result. Make it a link to a folder outside the
 checkout (for example under /var/cache) before the first run. Each stage is
