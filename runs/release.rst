@@ -165,3 +165,43 @@ equal to run 6's record. A release run lets nothing stand open, so the rtl
 check's ``tool:`` row of ``signoff/pending`` (run record "RTL check of the
 top") fails it, and the top's release verdict is FAIL on that row alone.
 ``make top-equiv`` stands in for the row and passed in CI's run.
+
+Release 1.2
+-----------
+
+The tile's layout is that of 1.0.1 (its GDS has the same MD5). Its release
+run read the working checkout's build with four jobs, 02:21 to 02:42:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 492 s
+   PASS  bench        12 of 12 items passed, 929 s
+   PASS  rtl          6 of 6 items passed, 1054 s
+   PASS  ir           2 of 2 items passed, 1100 s
+   PASS  gatesim      18 of 18 items passed, 1161 s
+   PASS  drc          3 of 3 items passed, 1180 s
+   PASS  mutants      2 of 2 items passed, 1252 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS ssd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+A. The 1.2 top's first release run read the working checkout's build,
+   whose 1.2 top has the DEF and GDS of the clean ``make signoff`` run,
+   with eight jobs, 01:19 to 02:46. That build held no whole run of the
+   tile in ``build/signoff/ssd_tile`` (its tile release run wrote to a
+   folder of its own and began later), and two checks failed on that
+   alone besides the rtl check's ``tool:`` row:
+
+::
+
+   FAIL  rtl          5 of 6 items passed, 750 s
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail ssd_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       15 of 16 items passed, 0 s
+         fail power_mw: 99.467, recorded as 184.19 (within 3.68)
+   SIGNOFF FAIL capella_ssd_busy (not signed off): 28 passed; failed: rtl, levels, record; not applicable: antenna, rebuilt, faults
+
+   Without a run of the tile, the power check counted no power for the
+   eight tiles (184.19 - 8 x 10.59 = 99.47 mW). The other 28 checks
+   passed, and the other 15 figures equal the record. The run says nothing
+   about the design beyond that, and is not the release run of 1.2.

@@ -80,6 +80,11 @@ CI's checks at low priority. It rebuilt the 1.0.1 top, the 1.1 top and the
   Scan flush: all 20 chains. Hold cells 4,104.
 * The hand-off set of 1.2 was gathered by `make eco-handoff` in that run,
   and its 8 SDC checks passed.
+* Release runs (run record "Release runs"): the tile's gave **SIGNOFF
+  PASS** with 28 checks and its record equal. The top's first release run
+  read a build that held no whole run of the tile, so its levels and power
+  record checks failed on that alone, besides the rtl check's `tool:` row;
+  it is not counted as the release run of 1.2.
 
 ## Release 1.1
 
@@ -177,8 +182,8 @@ the 1.2 top; `runs/signoff.csv` holds the records of every configuration.
   outline at freeze, from `make outline`: tile 83.970 x 83.970 um (7,051.0
   um2) at 67.6%; top 490.590 x 306.720 um (150,473.8 um2, aspect 1.599) at
   62.0%. Both meet the die-area goals of the locked limits.
-* `ssd_tile` gives **SIGNOFF PASS** in its whole run; its release run on
-  the same layout passed in release 1.0.1 (run record "Release runs").
+* `ssd_tile` gives **SIGNOFF PASS** in its whole run and in its release
+  run of 1.2 (run record "Release runs").
 * `capella_ssd` of release 1.2 gives **SIGNOFF OPEN** on the rtl check's
   `tool:` row alone, with every other check passed. `make ECO=busy_count
   eco-equiv` stands in for that check and passed. The design is therefore
