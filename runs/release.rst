@@ -205,3 +205,14 @@ A. The 1.2 top's first release run read the working checkout's build,
    eight tiles (184.19 - 8 x 10.59 = 99.47 mW). The other 28 checks
    passed, and the other 15 figures equal the record. The run says nothing
    about the design beyond that, and is not the release run of 1.2.
+
+B. A second release run of the 1.2 top read the clean ``make signoff``
+   build, which holds the tile's whole run, with twelve jobs from 02:50.
+   It had not ended when this record was written at 04:05: by then the
+   rtl check had failed on its ``tool:`` row as in run A, and size,
+   structure, bench, equiv, design, coverage, frozen, gatesim, mutants,
+   placement, grid, parasitics, electrical, slack, corners, macros, power
+   and lvs had passed. crossings, drc, sdc, constrained, exceptions,
+   clocks, ir, routing, levels, goals and record had not reported, and the
+   run ends with the session unfinished. Release 1.2 therefore has no
+   complete release run of the top.

@@ -84,7 +84,10 @@ CI's checks at low priority. It rebuilt the 1.0.1 top, the 1.1 top and the
   PASS** with 28 checks and its record equal. The top's first release run
   read a build that held no whole run of the tile, so its levels and power
   record checks failed on that alone, besides the rtl check's `tool:` row;
-  it is not counted as the release run of 1.2.
+  it is not counted as the release run of 1.2. A second one, on the clean
+  build, had passed 18 checks and failed rtl on its `tool:` row when the
+  session's landing time came, with 11 checks still running, so 1.2 has no
+  complete release run of the top.
 
 ## Release 1.1
 
